@@ -56,17 +56,19 @@ edge 0.
 =====  ======================  ================================================================
 Edge   Station                 Work
 =====  ======================  ================================================================
-0      Input hold register     Beat accepted into a two-entry hold queue, lanes qualified by
-                               tkeep, full and malformed lanes counted
-1      Hash stage 1            sum = key + 64'h9E37_79B9_7F4A_7C15 for each lane
-2      Hash stage 2            Rotate, xor, and split into bank, set and fingerprint. Each
+0      Input register          Beat accepted and registered before any logic decides on it,
+                               each lane's tkeep reduced to a full and a partial flag
+1      Input hold queue        Beat written into a three-entry hold queue; full and malformed
+                               lanes counted
+2      Hash stage 1            sum = key + 64'h9E37_79B9_7F4A_7C15 for each lane
+3      Hash stage 2            Rotate, xor, and split into bank, set and fingerprint. Each
                                lane's place in its bank's skid queue is found here
-3      Skid queues             Each bank's queue takes up to four rows in one cycle, in lane
+4      Skid queues             Each bank's queue takes up to four rows in one cycle, in lane
                                order
-4      Row send register       One row per bank per cycle onto the row bus
-5      Bank row input          The bank's row input register captures the row bus at its port
-6      Bank row FIFO           Row written into the row FIFO
-7      Bank row register       Row taken from the row FIFO. It issues in the next cycle at
+5      Row send register       One row per bank per cycle onto the row bus
+6      Bank row input          The bank's row input register captures the row bus at its port
+7      Bank row FIFO           Row written into the row FIFO
+8      Bank row register       Row taken from the row FIFO. It issues in the next cycle at
                                the earliest, which is cycle 0 of section 2.2
 =====  ======================  ================================================================
 
@@ -78,8 +80,15 @@ single gates. After the rotate by 27 only sum bits 59 to 37 reach the bank,
 set and fingerprint, so stage 1 registers only those 23 bits with the key and
 the row ID.
 
-s_axis_tready comes from a register, so a beat can arrive in the cycle after
-the hash stages stop. The hold queue has two entries to take it. A beat
+s_axis_tready comes from a register, and the input register adds a cycle
+between the port and the hold queue, so up to two beats can arrive after the
+hash stages stop. The hold queue has three entries to take them: ready for
+cycle c+1 is set in cycle c only if the queue's count at the next edge, with
+the beat that ready of cycle c may still let in, leaves an entry free. With
+a beat taken in every cycle the count stays at one and ready stays high, so
+the input keeps its full rate. The input register was added when the top's
+first placement missed timing by 404 ps on paths from s_axis_tvalid, tlast
+and tkeep through the scan control and the hold queue's clock gates. A beat
 without a full lane carries no row and is not held, although it is accepted
 and counted. Both hash stages advance together. A beat leaves hash stage 2
 only when every bank's skid queue has room for all of that beat's rows of
@@ -560,9 +569,11 @@ the snapshot only after the acknowledge has been synchronized back.
 7.1 End of Scan
 ---------------
 
-The tlast beat is a barrier. After accepting it, the top keeps s_axis_tready
-low until it has seen its own stations and every bank idle for 8 consecutive
-cycles. The top's stations are the input hold register, both hash stages, the
+The tlast beat is a barrier. s_axis_tready is low in the cycle after the
+one that accepts it (the port's tlast and tvalid reach the ready register
+through two gates), and the scan control, which sees the beat a cycle later
+from the input register, keeps it low until it has seen its own stations and every bank idle for 8 consecutive
+cycles. The top's stations are the input register, the hold queue, both hash stages, the
 skid queues and row send registers, the receive registers and receive FIFOs,
 and both output and skid registers. Their idle flags and every bank's
 ctl_idle are registered in the top before use. The top then offers the end
@@ -585,9 +596,14 @@ top.
 7.2 Clear
 ---------
 
-A clear is pending from the CTRL write until its walk starts. The top starts
-the walk in the first cycle in which no scan is open and no beat is accepted,
-which is at once when the filter is idle and otherwise when the scan closes.
+A clear is pending from the CTRL write until its walk starts. The scan
+control sees beats from the input register, a cycle after the port, so a
+pending clear first closes the input: s_axis_tready falls on the next edge.
+The walk starts in the first cycle in which no scan is open and s_axis_tready
+is low, so that no beat can be in the input register unseen. A beat accepted
+in the cycle before opens a scan, and the clear then waits for it to close.
+The walk therefore starts one or two cycles after the clear reaches an idle
+filter, and otherwise when the scan closes.
 It pulses ctl_clear to every bank and clear_accept to the register file, and
 keeps s_axis_tready low. The walk has ended once every bank has been seen
 with ctl_idle low since the pulse and every bank shows ctl_idle high again.
@@ -618,7 +634,7 @@ its result-queue entries. No record is lost.
 7.4 Partial and Empty Lanes
 ---------------------------
 
-The input hold register keeps one valid bit per lane, which is set only for a
+The input hold queue keeps one valid bit per lane, which is set only for a
 lane with all eight tkeep bits set. A lane with some but not all of them set
 is counted as malformed and dropped there. Empty and malformed lanes take no
 place in the skid queues.
@@ -648,7 +664,10 @@ The first core_clk edge that samples core_rst_n low starts the reset. The
 synchronizer output falls after the second edge, so from the third edge the
 top's port registers hold s_axis_tready, m_axis_tvalid and spill_valid at 0.
 The partitions follow two edges later, and they leave reset with the same
-lag.
+lag. The register file's counters take the reset through a register
+of their own beside them, so they enter and leave it one edge after the top's
+other logic; no event reaches them in that edge, because the input stays
+closed for the guard cycles after reset.
 
 Each bank starts a walk of its 128 sets as it leaves reset. The top waits 4
 cycles after the internal core reset ends and then sends ctl_clear, which
@@ -669,7 +688,12 @@ control word, the snapshot, the counters and the filter's applied state are
 not reset, so a scan in progress is not disturbed.
 
 An address phase sampled on the first hclk edges after hresetn rises, while
-the synchronized reset is still active, is captured. ahb_hreadyout is held
+the synchronized reset is still active, is captured. The register file sees
+hresetn only through its synchronizer, so it cannot tell such a phase from one
+sampled while hresetn is still low. AHB-Lite has the master drive HTRANS IDLE
+during reset, and the block relies on it: a transfer driven while hresetn is
+low is outside the protocol and may be held and completed in the same way
+(interface section 7.2). ahb_hreadyout is held
 low in its data phase until the register file has left reset, and the
 transfer then completes normally. This gives 2 wait states to an address
 phase in the cycle in which hresetn rises and 1 to one in the next cycle.

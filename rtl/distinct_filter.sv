@@ -592,6 +592,7 @@ module distinct_filter
     .rst_n            (core_reset_n),
     .accept           (accept),
     .accept_last      (accept_last),
+    .input_ready      (s_axis_tready),
     .input_open       (input_open),
     .west_idle        (west_idle),
     .east_idle        (east_idle),

@@ -38,12 +38,27 @@ module reg_counters
   logic            copy_high_enable;
   logic            low_clk;
   logic            high_clk;
+  logic            reset_n;
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+  // The counters are some 1,000 flops with a synchronous reset, placed by
+  // the register block, far from the core reset synchronizer. The reset is
+  // registered here first, so that it reaches them from a nearby flop. The
+  // counters enter and leave reset one edge after the rest of the core. No
+  // event can be counted in that edge: the input stays closed for the guard
+  // cycles after reset, and every increment comes from a register that was
+  // itself in reset.
+  always_ff @(posedge core_clk) begin
+    reset_n <= core_reset_n;
+  end
 
   // ==========================================================================
   // Increment registers
   // ==========================================================================
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       for (int index = 0; index < COUNTERS; index++) begin
         increment[index] <= '0;
       end
@@ -68,7 +83,7 @@ module reg_counters
   // longest add is 24 bits. The count at an edge is
   // {count_high, count_low} + carry * 2**24.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       for (int index = 0; index < COUNTERS; index++) begin
         count_low[index]  <= '0;
         count_high[index] <= '0;
@@ -89,7 +104,7 @@ module reg_counters
   // hold the carry that was in flight, so the pair is the count at the first
   // copy edge. Ready follows one edge after the high copy.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!reset_n) begin
       copy_high_enable <= 1'b0;
       snapshot_ready   <= 1'b0;
     end else begin
@@ -100,14 +115,14 @@ module reg_counters
 
   clock_gate u_low_gate (
     .clk       (core_clk),
-    .enable    (snapshot_copy || !core_reset_n),
+    .enable    (snapshot_copy || !reset_n),
     .scan_en   (scan_en),
     .gated_clk (low_clk)
   );
 
   clock_gate u_high_gate (
     .clk       (core_clk),
-    .enable    (copy_high_enable || !core_reset_n),
+    .enable    (copy_high_enable || !reset_n),
     .scan_en   (scan_en),
     .gated_clk (high_clk)
   );
@@ -117,7 +132,7 @@ module reg_counters
   // that returns an undefined value.
   always_ff @(posedge low_clk) begin
     for (int index = 0; index < COUNTERS; index++) begin
-      if (!core_reset_n) begin
+      if (!reset_n) begin
         copy_low[index] <= '0;
       end else begin
         copy_low[index] <= count_low[index];
@@ -127,7 +142,7 @@ module reg_counters
 
   always_ff @(posedge high_clk) begin
     for (int index = 0; index < COUNTERS; index++) begin
-      if (!core_reset_n) begin
+      if (!reset_n) begin
         copy_high[index] <= '0;
       end else begin
         copy_high[index] <= count_high[index];

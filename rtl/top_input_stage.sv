@@ -1,5 +1,5 @@
 // ============================================================================
-// top_input_stage.sv : column-reader input register and lane check
+// top_input_stage.sv : column-reader input register, lane check and hold queue
 // ============================================================================
 
 module top_input_stage
@@ -41,45 +41,83 @@ module top_input_stage
   localparam int USER_LSB  = LANES * KEY_BITS;
   localparam int VALID_LSB = USER_LSB + LANES * ID_BITS;
   localparam int BEAT_BITS = VALID_LSB + LANES;
+  localparam int HOLD_DEPTH = 3;
 
+  logic                 input_clk;
+  logic                 in_valid;
+  logic                 in_last;
+  logic [LANES-1:0]     in_full;
+  logic [LANES-1:0]     in_partial;
+  logic [LANES*KEY_BITS-1:0] in_data;
+  logic [LANES*ID_BITS-1:0]  in_user;
   logic [LANES-1:0]     lane_full;
   logic [LANES-1:0]     lane_partial;
   logic [2:0]           full_count;
   logic [2:0]           partial_count;
   logic                 push;
+  logic                 take;
   logic [BEAT_BITS-1:0] head;
   logic                 empty;
   logic [1:0]           count;
+  logic [2:0]           count_next;
   logic                 room_next;
+  logic                 last_taken;
 
   // ==========================================================================
-  // Lane qualification
+  // Input register
   // ==========================================================================
+  // The port beat is registered before any logic that decides on it. The
+  // register loads in every cycle in which s_axis_tready is high, so its
+  // clock gate is enabled from a register. in_valid marks a beat that was
+  // accepted, that is s_axis_tvalid and s_axis_tready in the cycle before.
+  // The lanes are qualified by tkeep on the way in, so only their full and
+  // partial flags are kept.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_full[lane]    = &s_axis_tkeep[8*lane +: 8];
     assign lane_partial[lane] = |s_axis_tkeep[8*lane +: 8] && !lane_full[lane];
   end
 
-  assign accept      = s_axis_tvalid && s_axis_tready;
-  assign accept_last = accept && s_axis_tlast;
+  clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (s_axis_tready),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_last    <= s_axis_tlast;
+    in_full    <= lane_full;
+    in_partial <= lane_partial;
+    in_data    <= s_axis_tdata;
+    in_user    <= s_axis_tuser;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= s_axis_tvalid && s_axis_tready;
+    end
+  end
+
+  assign accept      = in_valid;
+  assign accept_last = in_valid && in_last;
 
   // A beat without a full lane carries no row and is not held.
-  assign push = accept && |lane_full;
+  assign push = in_valid && |in_full;
 
   // ==========================================================================
-  // Two-beat hold
+  // Hold queue
   // ==========================================================================
-  // s_axis_tready leaves a flip-flop, so the second entry takes the beat that
-  // arrives in the cycle after the hash stages stop.
   flop_fifo #(
     .WIDTH (BEAT_BITS),
-    .DEPTH (2)
+    .DEPTH (HOLD_DEPTH)
   ) u_hold (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (push),
-    .push_data ({lane_full, s_axis_tuser, s_axis_tdata}),
+    .push_data ({in_full, in_user, in_data}),
     .pop       (beat_take),
     .pop_data  (head),
     .empty     (empty),
@@ -89,7 +127,7 @@ module top_input_stage
 
   assign beat_valid      = !empty;
   assign beat_lane_valid = head[VALID_LSB +: LANES];
-  assign idle            = empty;
+  assign idle            = empty && !in_valid;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_unpack
     assign beat_key[lane] = head[DATA_LSB + KEY_BITS*lane +: KEY_BITS];
@@ -99,19 +137,26 @@ module top_input_stage
   // ==========================================================================
   // Ready
   // ==========================================================================
-  always_comb begin
-    case (count)
-      2'd0:    room_next = 1'b1;
-      2'd1:    room_next = !push || beat_take;
-      default: room_next = beat_take;
-    endcase
-  end
+  // A beat accepted in cycle c+1 is pushed in cycle c+2. Ready for cycle c+1
+  // is decided in cycle c from the queue's count at the next edge, and the
+  // beat that s_axis_tready of cycle c may still let in counts as taken.
+  // Its place is then free at the push in cycle c+2 even with no pop in
+  // cycle c+1. With a pop in every cycle the count stays at one and ready
+  // stays high, so three entries keep the full input rate.
+  //
+  // After a tlast beat is accepted, ready is low from the next cycle on: the
+  // port's tlast and tvalid go through two gates to this register, and the
+  // scan control keeps input_open low once it sees the registered beat.
+  assign take       = beat_take && !empty;
+  assign count_next = 3'(count) + 3'(push) - 3'(take);
+  assign room_next  = (count_next + 3'(s_axis_tready)) <= 3'(HOLD_DEPTH - 1);
+  assign last_taken = s_axis_tvalid && s_axis_tready && s_axis_tlast;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= input_open && room_next;
+      s_axis_tready <= input_open && room_next && !last_taken;
     end
   end
 
@@ -119,12 +164,12 @@ module top_input_stage
   // Counter increments
   // ==========================================================================
   top_count_ones #(.WIDTH(LANES)) u_full_count (
-    .bits  (lane_full),
+    .bits  (in_full),
     .count (full_count)
   );
 
   top_count_ones #(.WIDTH(LANES)) u_partial_count (
-    .bits  (lane_partial),
+    .bits  (in_partial),
     .count (partial_count)
   );
 
@@ -134,8 +179,8 @@ module top_input_stage
       inc_lanes_malformed <= '0;
       inc_input_stall     <= 1'b0;
     end else begin
-      inc_rows_in         <= accept ? full_count : 3'd0;
-      inc_lanes_malformed <= accept ? partial_count : 3'd0;
+      inc_rows_in         <= in_valid ? full_count : 3'd0;
+      inc_lanes_malformed <= in_valid ? partial_count : 3'd0;
       inc_input_stall     <= s_axis_tvalid && !s_axis_tready;
     end
   end

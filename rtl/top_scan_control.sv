@@ -11,6 +11,7 @@ module top_scan_control
   // input side
   input  logic             accept,
   input  logic             accept_last,
+  input  logic             input_ready,
   output logic             input_open,
 
   // drain
@@ -124,7 +125,7 @@ module top_scan_control
           next_state = STATE_DRAIN;
         end else if (accept) begin
           next_state = STATE_OPEN;
-        end else if (clear_request) begin
+        end else if (clear_request && !input_ready) begin
           next_state = STATE_WALK_START;
         end
       end
@@ -212,7 +213,13 @@ module top_scan_control
   // ==========================================================================
   // Input gating and status
   // ==========================================================================
-  assign input_open = (next_state == STATE_IDLE) || (next_state == STATE_OPEN);
+  // accept and accept_last come from the input register, a cycle after the
+  // port. A pending clear therefore first closes the input: s_axis_tready
+  // falls on the next edge, and the walk starts in the first idle cycle with
+  // s_axis_tready low, in which no beat can be in the input register unseen.
+  // A beat accepted in the cycle before that opens a scan, and the clear
+  // then waits for the scan to close.
+  assign input_open = ((next_state == STATE_IDLE) && !clear_request) || (next_state == STATE_OPEN);
 
   assign scan_open = (state == STATE_OPEN)
                   || (state == STATE_DRAIN)
