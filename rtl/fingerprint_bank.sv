@@ -571,10 +571,22 @@ module fingerprint_bank
   // ==========================================================================
   // Verify response capture
   // ==========================================================================
+  // Simulation only. The check is live from the end of the first reset:
+  // before that, flops hold whatever the simulator gave them at time zero.
+`ifndef SYNTHESIS
+  logic response_slot_check_live = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      response_slot_check_live <= 1'b1;
+    end
+  end
+
   response_slot_check : assert property (
-    @(posedge core_clk) disable iff (!reset_n)
+    @(posedge core_clk) disable iff (!reset_n || !response_slot_check_live)
       vrsp_valid == track_read_valid
   );
+`endif
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin

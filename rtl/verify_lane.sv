@@ -222,10 +222,22 @@ module verify_lane
     );
   end
 
+  // Simulation only. The check is live from the end of the first reset:
+  // before that, flops hold whatever the simulator gave them at time zero.
+`ifndef SYNTHESIS
+  logic same_address_check_live = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      same_address_check_live <= 1'b1;
+    end
+  end
+
   same_address_check : assert property (
-    @(posedge core_clk) disable iff (!reset_n)
+    @(posedge core_clk) disable iff (!reset_n || !same_address_check_live)
       !(input_valid && insert_write && (input_set == compare_set))
   );
+`endif
 
   // ==========================================================================
   // Result register
