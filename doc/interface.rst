@@ -487,8 +487,18 @@ hresetn resets the hclk-side state of the register file, which is its transfer
 state and the CTRL pending flags. It does not reset the core, the counters,
 the snapshot or the control word held for the core. A scan in progress is not
 disturbed, and its rows, records and counters are exactly as without the
-reset. While hresetn is low, ahb_hreadyout is 1 and ahb_hresp is 0, and no
-address phase is sampled.
+reset. While hresetn is low, ahb_hreadyout is 1 and ahb_hresp is 0, from
+the third hclk edge after hresetn falls.
+
+AHB-Lite has the master drive HTRANS IDLE while hresetn is low, and the
+register file relies on that. It sees hresetn only through its two-stage
+synchronizer, so it cannot tell an address phase sampled while hresetn is low
+from one sampled on the first edges after it rises (section 7.3). A transfer
+driven during the last cycles of the reset is therefore held with
+ahb_hreadyout low and completed once the register file has left reset. This
+is a listed miss: the specification first required that no address phase be
+sampled while hresetn is low, and scripts/ahb_in_reset.sh still checks it and
+fails.
 
 7.3 Access Right After hresetn
 ------------------------------

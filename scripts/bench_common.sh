@@ -24,7 +24,10 @@ verilate() {
   local package=$3
   shift 3
   mkdir -p "$folder"
+  # -O1 and split output files: the full bench built in 14 minutes at the
+  # compiler's default optimization.
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --output-split 3000 -CFLAGS -O1 \
     --top-module "$top" -Itb --Mdir "$folder" -o "$top" -j "$JOBS" \
     $(rtl_files "$package") "$@" > "$folder/build.log" 2>&1
 }
