@@ -5,6 +5,8 @@
 FLOW_HOME   ?= /opt/orfs/flow
 BUILD       ?= build
 FLOW_CORES  ?= 4
+# Detailed routing, the longest step, takes a fixed count of its own.
+ROUTE_CORES ?= 8
 PLATFORM_DIR_ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
@@ -35,24 +37,35 @@ STORE_VIEWS := $(call views,verify_store)
 # ============================================================================
 # A stage runs again when the hash of its inputs differs from the one kept
 # beside its results. The previous stage's hash is one of the inputs, so a
-# changed stage reruns everything after it.
+# changed stage reruns everything after it. Synthesis also keeps the hash
+# of what it wrote (STAGE.out, see synth_output), and the floorplan counts
+# from that: an RTL edit that leaves the netlist as it was, such as a
+# simulation-only assertion, then reruns synthesis alone.
 #
 # run_stage LEVEL STAGE PREVIOUS INPUTS COMMAND
 define run_stage
 @set -o pipefail; \
 	mkdir -p $(BUILD)/$(1); \
 	stamp=$(BUILD)/$(1)/$(2).hash; \
-	hash=$$( { cat $(BUILD)/$(1)/$(3).hash 2>/dev/null; sha256sum $(sort $(4)); } | sha256sum | cut -d' ' -f1); \
+	previous=$(BUILD)/$(1)/$(3).out; [ -f $$previous ] || previous=$(BUILD)/$(1)/$(3).hash; \
+	hash=$$( { cat $$previous 2>/dev/null; sha256sum $(sort $(4)); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \
 	else \
-	  rm -f $$stamp; \
+	  rm -f $$stamp $(BUILD)/$(1)/$(2).out; \
 	  start=$$(date +%s); \
 	  ( $(5) ) || exit 1; \
 	  echo "$(1) $(2): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/stage_times.txt; \
 	  echo $$hash > $$stamp; \
 	fi
 endef
+
+# The hash of a synthesized netlist and its constraints, without Yosys's
+# attributes, which carry source line numbers.
+#
+# synth_output LEVEL
+synth_output = { grep -v '^ *(\*' $(call results,$(1))/1_2_yosys.v; cat $(call results,$(1))/1_synth.sdc; } \
+	| sha256sum | cut -d' ' -f1 > $(BUILD)/$(1)/synth.out
 
 # Timing, clock and area of one stage at the slow, fast and typical corners,
 # each in a session of its own, side by side.
@@ -83,9 +96,9 @@ place_inputs     = flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl
 cts_inputs       = flow/$(1)/clock.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl flow/lib/scan_order.tcl \
                    flow/lib/layout.mk
 grt_inputs       = flow/$(1)/config.mk
-route_inputs     = flow/$(1)/config.mk
-eco_inputs       = flow/$(1)/eco.tcl flow/lib/eco.tcl
-finish_inputs    = flow/scripts/layout_image.py
+route_inputs     = flow/$(1)/config.mk flow/lib/route.mk
+eco_inputs       = flow/$(1)/eco.tcl flow/lib/eco.tcl flow/lib/cut_resistance.tcl
+finish_inputs    = flow/scripts/layout_image.py flow/lib/cut_resistance.tcl
 views_inputs     = flow/scripts/write_views.tcl constraints/common/partition.tcl \
                    constraints/$(1)/func.sdc constraints/$(1)/flow.sdc
 
@@ -99,7 +112,7 @@ define level_stages
 
 $(1)-synth:
 	$$(call run_stage,$(2),synth,none,$$(call synth_inputs,$(2)), \
-	  $$(call orfs,$(2),do-yosys-canonicalize do-yosys do-1_synth))
+	  $$(call orfs,$(2),do-yosys-canonicalize do-yosys do-1_synth) && $$(call synth_output,$(2)))
 
 $(1)-floorplan: $(1)-synth
 	$$(call run_stage,$(2),floorplan,synth,$$(call floorplan_inputs,$(2)), \
@@ -139,12 +152,12 @@ $(1)-grt: $(1)-cts
 
 $(1)-route: $(1)-grt
 	$$(call run_stage,$(2),route,grt,$$(call route_inputs,$(2)), \
-	  $$(call orfs,$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) && \
+	  $$(call orfs,$(2),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(ROUTE_CORES)) && \
 	  $$(call stage_report,$(2),$$(call results,$(2))/5_3_fillcell.odb,extracted,route))
 
 # The ECO works on the routed database (5_3_fillcell.odb) and writes the
-# one that the finish stage reads (5_route.odb). Where timing is met it
-# copies the database unchanged.
+# one that the finish stage reads (5_route.odb). Where hold is met and
+# routing left no marker it copies the database unchanged.
 $(1)-eco: $(1)-route
 	$$(call run_stage,$(2),eco,route,$$(call eco_inputs,$(2)), \
 	  $$(call orfs,$(2),run,RUN_SCRIPT=$(CURDIR)/flow/$(2)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \

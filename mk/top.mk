@@ -51,7 +51,7 @@ top_report = for corner in slow fast; do \
 
 top-synth:
 	$(call run_stage,$(TOP),synth,none,$(top_synth_inputs), \
-	  $(call orfs,$(TOP),do-yosys-canonicalize do-yosys do-1_synth))
+	  $(call orfs,$(TOP),do-yosys-canonicalize do-yosys do-1_synth) && $(call synth_output,$(TOP)))
 
 top-floorplan: top-synth
 	$(call run_stage,$(TOP),floorplan,synth,$(top_floorplan_inputs), \

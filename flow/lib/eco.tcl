@@ -1,14 +1,23 @@
 # ============================================================================
-# eco.tcl : timing ECO on a routed partition
+# eco.tcl : hold and routing ECO on a routed partition
 # ============================================================================
 
-# Runs in the flow's environment (make run), with both corners loaded. The
-# routed and filled database is read; where sign-off has extracted the
-# layout, its parasitics are read for each corner, else the layout is
-# extracted here. When setup and hold are met the database is written on
-# unchanged. Otherwise fillers come out, hold and setup are repaired, the
-# changed cells are legalized with every other cell locked, and routing and
-# fill are redone.
+# Repairs hold on the routed and filled database, with the slow and fast
+# corners loaded, so that every buffer it adds is judged against setup too.
+# A first store ECO, run with the fast corner alone, put 360 ps of delay
+# cells on a path to a register file's write enable and missed setup by 95
+# ps. With both corners loaded, a branch behind a clock gate keeps the slow
+# corner's latency up to the gate at the fast corner too, and hold from
+# gated to free flops read 18 ps better than in a session of its own, as
+# sign-off times it: the repair therefore aims ECO_HOLD_MARGIN above zero.
+#
+# The layout is extracted here, with the vias' resistance. When hold is met
+# and detailed routing left no marker, the database is copied on unchanged.
+# With markers alone, the nets that carry them lose their wires and are
+# routed again. Otherwise fillers come out, hold is repaired, the new and
+# resized cells are legalized with every other cell locked, and routing and
+# fill are redone. The database is written before the last extraction,
+# which drops the wires' patches.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -18,45 +27,81 @@ set ::clock_tree_built 1
 source $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 
-set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff/$level"}]
-set signoff_parasitics $signoff_out/parasitics
 proc read_parasitics {} {
-  if {[file exists $::signoff_parasitics/slow.spef] && [file exists $::signoff_parasitics/fast.spef]} {
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::signoff_parasitics/$corner.spef
-    }
-    puts "eco: sign-off parasitics from $::signoff_parasitics"
-  } else {
-    # The extraction is read back for each corner: left as extracted, the
-    # fast corner read hold 13 ps better than a session of its own did.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_4_eco.spef
-    write_spef $spef
-    foreach corner {slow fast} {
-      read_spef -corner $corner $spef
-    }
-    puts "eco: parasitics extracted from the layout"
-  }
+  source flow/lib/cut_resistance.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  puts "eco: parasitics extracted from the layout"
 }
 read_parasitics
 
 proc slack_summary {} {
-  return [format "setup %s ps, hold %s ps" \
-    [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
+  set text {}
+  foreach corner $::env(CORNERS) {
+    lappend text [format "%s setup %.1f ps, hold %.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  return [join $text "; "]
 }
 puts "eco: before, [slack_summary]"
 
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  puts "eco: timing met, database written unchanged"
+# Nets with markers left by detailed routing.
+set block [ord::get_db_block]
+set marker_nets {}
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "eco: no detailed routing report $drc_report"
+}
+set channel [open $drc_report]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $marker_nets $net] < 0} {
+        lappend marker_nets $net
+      }
+    }
+  }
+}
+close $channel
+puts "eco: [llength $marker_nets] nets carry routing markers"
+
+set hold_met [expr {[sta::worst_slack_cmd min] >= 0}]
+if {$hold_met && [llength $marker_nets] == 0} {
+  puts "eco: hold met and no marker, database copied unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# the flow's detailed routing arguments
+set route_args {}
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+
+if {$hold_met} {
+  # ==========================================================================
+  # Markers alone
+  # ==========================================================================
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  foreach net $marker_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1
+  global_connect
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  read_parasitics
+  puts "eco: after, [slack_summary]"
   exit
 }
 
 # ============================================================================
 # Repair
 # ============================================================================
-set block [ord::get_db_block]
 remove_fillers
 
 # cells and masters before the repair
@@ -68,8 +113,7 @@ foreach inst [$block getInsts] {
 # The routing layers and adjustments of the flow's global routing.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 
 # Only new and resized cells may move when they are legalized.
 set changed {}
@@ -101,11 +145,6 @@ foreach net [$block getNets] {
   }
 }
 
-# the flow's detailed routing arguments
-set route_args {}
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1
 
 # ============================================================================
@@ -115,6 +154,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 read_parasitics
 puts "eco: after, [slack_summary]"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -37,8 +37,14 @@ proc build_partition_grid {} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # register file macros
+  # register file macros: their own M5 straps at half the core's pitch, so
+  # that each 8.4 um wide macro meets four pairs. With the core's straps
+  # alone (one or two pairs a macro), the rows beside the store's macros
+  # dropped 0.97% at sign-off, against 0.07% on average.
   define_pdn_grid -name regfile -voltage_domains CORE -macro -default \
     -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid regfile -layer M5 -width $::grid(M5,width) \
+    -spacing $::grid(M5,spacing) -pitch [expr {$::grid(M5,pitch) / 2}] -offset 0.6
   add_pdn_connect -grid regfile -layers {M4 M5}
+  add_pdn_connect -grid regfile -layers {M5 M6}
 }

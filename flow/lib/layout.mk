@@ -23,3 +23,7 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
 export TNS_END_PERCENT         = 100
+
+# Routing settings stand in their own file, so that a change there reruns
+# the flow from detailed routing and not from the clock tree.
+include flow/lib/route.mk

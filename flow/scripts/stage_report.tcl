@@ -50,6 +50,7 @@ switch $parasitics {
     estimate_parasitics -global_routing
   }
   extracted {
+    source flow/lib/cut_resistance.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   }

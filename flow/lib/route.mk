@@ -1,0 +1,19 @@
+# ============================================================================
+# route.mk : detailed routing settings of the partitions
+# ============================================================================
+
+# The bank's first detailed routing came down to 14 markers by its fifth
+# pass (signal wires on M3 beside the supply via stacks from M2 to M5, and
+# a few end-of-line cases on M1 and M2), and its next pass ran 18 minutes
+# to 70% with 14 GB. Routing stops after twelve passes, so that the
+# database is written and its markers are reported; the ECO stage routes
+# the nets that still carry markers again.
+export DETAILED_ROUTE_END_ITERATION = 12
+
+# Hold target of the ECO on the routed database (ps): the flow's margin and
+# the 18 ps by which a session with both corners loaded reads hold from
+# gated to free flops better than sign-off (flow/lib/eco.tcl).
+export ECO_HOLD_SLACK_MARGIN = 30
+
+# Extraction in the final report counts the vias' resistance.
+export PRE_FINAL_REPORT_TCL = flow/lib/cut_resistance.tcl
