@@ -206,16 +206,18 @@ proc path_length {corners} {
   return $length
 }
 
-set port_net [[[$block findInst clock_port_buffer] findITerm Y] getNet]
+# the port buffer of the first pass, whose name the flow may have numbered
+set port_buffer [[lindex [$root_net getITerms] 0] getInst]
+set port_net [[$port_buffer findITerm Y] getNet]
 set tree_loads {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isInputSignal]} {
     lappend tree_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
 }
-lassign [[[$block findInst clock_port_buffer] findITerm Y] getAvgXY] found port_x port_y
+lassign [[$port_buffer findITerm Y] getAvgXY] found port_x port_y
 set port_tap [list $port_net [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y] \
-  [get_property [get_pins clock_port_buffer/Y] arrival_max_rise]]
+  [get_property [get_pins [$port_buffer getName]/Y] arrival_max_rise]]
 
 foreach name $::partition_clock_pins {
   set inst [$block findInst $name]
@@ -277,7 +279,11 @@ while {$lateness > $tolerance && $index < 20} {
   estimate_parasitics -placement
   set target [register_mean]
   set lateness [expr {$lateness - ($target - $before)}]
-  set tree_loads [list clock_root_delay_$index/A]
+  foreach iterm [$port_net getITerms] {
+    if {[string match clock_root_delay_${index}* [[$iterm getInst] getName]]} {
+      set tree_loads [list [[$iterm getInst] getName]/A]
+    }
+  }
   incr index
 }
 puts [format "clock: %d root delay buffers, top register mean %.1f ps" $index $target]

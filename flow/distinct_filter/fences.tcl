@@ -17,6 +17,46 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
 # ============================================================================
+# Partition pins on the top's tracks
+# ============================================================================
+# The macro placer shifts the placed partitions by up to a track pitch. Each
+# one is moved back by less than a pitch, so that its M5 pins (on x) and M4
+# pins (on y) land on the top's tracks in every orientation: a partition's
+# pins lie at the track offset from its own origin, so a mirrored copy needs
+# its origin at twice the offset less its size.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set x_offset [lindex [$m5_grid getGridX] 0]
+set x_pitch  [expr {[lindex [$m5_grid getGridX] 1] - $x_offset}]
+set y_offset [lindex [$m4_grid getGridY] 0]
+set y_pitch  [expr {[lindex [$m4_grid getGridY] 1] - $y_offset}]
+
+proc aligned {value want pitch} {
+  set shift [expr {($want - $value) % $pitch}]
+  if {$shift > $pitch / 2} {
+    set shift [expr {$shift - $pitch}]
+  }
+  return [expr {$value + $shift}]
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set orientation [$inst getOrient]
+  set x_want [expr {$orientation in {MY R180} ? 2 * $x_offset - [$master getWidth] : 0}]
+  set y_want [expr {$orientation in {MX R180} ? 2 * $y_offset - [$master getHeight] : 0}]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [aligned $x $x_want $x_pitch] [aligned $y $y_want $y_pitch]
+  $inst setPlacementStatus $status
+  puts [format "fences: %-9s %s at %.3f %.3f um" [$inst getName] $orientation \
+    {*}[lmap value [$inst getLocation] {ord::dbu_to_microns $value}]]
+}
+
+# ============================================================================
 # Block membership
 # ============================================================================
 lassign [top_block_members] members areas

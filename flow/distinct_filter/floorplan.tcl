@@ -69,8 +69,8 @@ if {[llength [$block getRows]] == 0} {
   }
 
   # The AHB block takes the north end of the west block, as tall as its
-  # cells need at the block utilization.
-  set ahb_height [snap_up [expr {[dict get $areas ahb] / ($utilization * $west_cells)}] $grid]
+  # cells need at the AHB utilization.
+  set ahb_height [snap_up [expr {[dict get $areas ahb] / ($::top_setup(ahb_utilization) * $west_cells)}] $grid]
 
   set channel_file [open $block_sizes w]
   puts $channel_file [list set east_width $east_width]

@@ -29,6 +29,17 @@ export PRE_CTS_TCL            = $(LEVEL_DIR)/clock.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
 
 # ============================================================================
+# Global route
+# ============================================================================
+# A partition pin on the stack's edge lies in a routing cell that the
+# partition's bloated obstruction fills, which global routing reads as one
+# wire of overflow. Detailed routing reaches those pins from outside, so
+# global routing goes on past that overflow, and its count is judged from
+# the congestion report.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+                                -allow_congestion
+
+# ============================================================================
 # Reports
 # ============================================================================
 export PRE_FINAL_REPORT_TCL   = $(LEVEL_DIR)/layer_rc.tcl

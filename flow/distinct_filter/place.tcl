@@ -27,8 +27,8 @@ set boxes [dict create \
 # Global placement puts a cell on either side of the closed channels by its
 # wires alone, and a receive FIFO sits on a chain from a west bank's pins to
 # the east ports that is as short at either end. A cell on the wrong side
-# keeps its height and is spread across the width of its own block by a
-# prime stride. Its neighbours there are found again by legalization and
+# keeps its height where that lies in its block, and is spread across the
+# block by a prime stride otherwise. Its neighbours there are found again by legalization and
 # detailed placement.
 set unmarked {}
 set moved [dict create west 0 ahb 0 east 0]
@@ -48,9 +48,12 @@ foreach inst [$block getInsts] {
   if {$x >= $x_low && $x + $width <= $x_high && $y >= $y_low && $y <= $y_high} {
     continue
   }
-  set span [expr {max(1, $x_high - $x_low - $width)}]
-  set x [expr {$x_low + ([dict get $moved $name] * 7919) % $span}]
-  set y [expr {min(max($y, $y_low), $y_high - [[$inst getMaster] getHeight])}]
+  set count  [dict get $moved $name]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {$x_low + ($count * 7919) % max(1, $x_high - $x_low - $width)}]
+  if {$y < $y_low || $y + $height > $y_high} {
+    set y [expr {$y_low + ($count * 7907) % max(1, $y_high - $y_low - $height)}]
+  }
   $inst setLocation $x $y
   dict incr moved $name
 }

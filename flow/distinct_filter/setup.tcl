@@ -12,8 +12,11 @@ set ::top_setup(core_margin)       1.08
 
 # Share of a block's rows that its synthesized cells fill, which leaves room
 # for the scan flops and for repair. It sets the east block width and the
-# height of the AHB block.
+# AHB block's height. A taller AHB block at 30% eased its routing but spread
+# its counter and snapshot branches apart, which broke 3,550 hold checks at
+# the fast corner.
 set ::top_setup(block_utilization) 0.45
+set ::top_setup(ahb_utilization)   0.45
 
 # Partition origins and mirror edges step by the M4 and M5 track pitch, so
 # that every copy's pins land on the top's tracks.
