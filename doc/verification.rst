@@ -118,11 +118,14 @@ Plusargs              Checks                                                    
 ====================  ===========================================================  ==================
 +test=workload        3,000 beats of uniform keys from 1,024 values, full input    R4, throughput,
                       rate, both outputs ready. Prints FIGURE rows_per_cycle       power activity
-                      and the window workload_start_ns to workload_end_ns
+                      and the window workload_start_ns to workload_end_ns.
+                      After the window, 512 new keys into each bank alone must
+                      pass at 0.9 rows per cycle or more
 +test=basic           Committed case (model check), 81 mixes of full, empty and    tlast barrier,
                       malformed lanes, scan ends alone, on full, partial and       Murphi M2
                       malformed beats and back to back, last rows of a scan on a
-                      bank idle for the whole scan
+                      bank idle for the whole scan, s_axis_tready after the scan
+                      end with the end beat, the end record or both taken last
 +test=sameset         One key in two lanes of one beat and in back-to-back beats   R1, Murphi P1,
                       for every lane pair, a set filled and overfilled in one      P2, P6, M1
                       beat, same-set rows after every gap from 0 to 23 cycles
@@ -130,9 +133,11 @@ Plusargs              Checks                                                    
                       replay order, long runs of one set, false matches
 +test=spill           2,600 distinct keys and 800 more, spill_ready low for        R2, Murphi P3
                       stretches of 150 to 500 cycles, then stopped for 2,000
-                      cycles while input continues; input must be held back
+                      cycles while input continues; input must be held back.
+                      Every set of every bank spilled and then missed
 +test=replay          Hot sets on every bank at full input rate, every lane on     R4, Murphi P4, P7
-                      one set, a long run of one key; replays must be counted
+                      one set, a long run of one key; replays must be counted.
+                      16 isolated same-set pairs give exactly 16 replays
 +test=backpressure    Random ready on each output alone and on both, long          backpressure,
                       stretches, m_axis stopped, input gaps, partial lanes         partial lanes
 +test=clear           Clear written mid-scan, then a 60-cycle input gap and        R11, Murphi M3,
@@ -147,7 +152,8 @@ Plusargs              Checks                                                    
 +test=reset_core      Core reset in mid-traffic with AHB accesses during it,       R3, R12, resets
                       accesses in the first cycle after it, the snapshot cleared,
                       minimum length at random points, a reset in each core_clk
-                      cycle of a clear and of a snapshot transfer
+                      cycle of a clear and of a snapshot transfer, core reset
+                      entry and exit with test_mode high
 +test=reset_hclk      hresetn in mid-traffic (scan, counters and snapshot kept),   R3, second-review
                       an address phase while hresetn is low, CLEAR, SNAPSHOT       case 2, resets
                       and ID accessed in the first cycle after it, hresetn in
@@ -292,6 +298,54 @@ cycles at every bank, sustained --bar 3.5 failed at both depths, xcheck
 workload run.
 
 
+4.3 Mutant Survivors
+--------------------
+
+The mutants check of sign-off left seven survivors on the bench of section 2
+(run cov1). Five now fail a run, as listed below. The mutants run
+tb_mutsurvivors caught 28 of 30 mutants over all modules (93.3%) and 20 of 20
+in control logic (100%). Each new check was first seen to fail on its mutant
+in a scratch build of the same mutated netlist, with the plusarg
++signoff_mutant.
+
+======  =========================================  ===================================================  ===============
+Mutant  Change                                     Test that kills it, or reason                        Run
+======  =========================================  ===================================================  ===============
+20      Spill flag of u_bank2 set 31 read as 0     +test=spill: every set of every bank is filled,      tb_mutsurvivors
+                                                   spilled by a fifth key and missed by a sixth, which
+                                                   must leave as uncertain
+26      Clock of one result-queue entry gate in    Not observable. The entry is written half a cycle    tb_mutsurvivors
+        u_bank3 inverted                           early with the same data, and an entry is never
+                                                   read in the cycle that writes it. Only timing
+                                                   analysis can see it
+28      Read enable of one verify macro in         Not observable. The extra reads only change the      tb_mutsurvivors
+        u_verify lane 2 stuck at 1                 macro output between requests, and the compare
+                                                   register loads it only after an enabled read. It
+                                                   costs power only
+29      test_mode ignored by the top's core reset  +test=reset_core: with test_mode high, s_axis_tready  tb_mutsurvivors
+                                                   must be 0 from the first edge that samples
+                                                   core_rst_n low, and must rise 138 cycles after the
+                                                   first edge that samples it high, 2 edges earlier
+                                                   than in functional mode
+95      Replay push of u_bank0 only when full      +test=replay: 16 isolated pairs of one set, one per  tb_mutsurvivors
+                                                   bank and round, must give exactly 16 replays
+102     Receive ready of bank 3 inverted on a pop  +test=workload: 512 new keys into each bank alone    tb_mutsurvivors
+                                                   must pass at 0.9 rows per cycle or more. Each bank
+                                                   takes 527 cycles, and bank 3 took 1,037 with the
+                                                   mutant
+110     End beat taken in the last cycle missed    +test=basic: s_axis_tready must rise the same        tb_mutsurvivors
+        by the scan close                          number of edges after the later end, 3 in every
+                                                   order. With the mutant it took 4 when the end beat
+                                                   came last or together with the end record
+======  =========================================  ===================================================  ===============
+
+Mutants 26 and 28 change nothing at the ports in functional mode, and the
+interface defines neither the half-cycle timing of a queue entry nor the read
+enable of a macro. Sign-off sets such a read-enable mutant aside by rule when
+its analysis finishes, which it did not do on this design. With the new runs
+the twelve runs take 3.1 s of simulation together (tb_survivors), and line
+and branch coverage are both 100%.
+
 5. Not Covered
 ==============
 
@@ -299,11 +353,13 @@ The following is not checked by the bench or the scripts.
 
 * Order between sets of one bank on one output, which the interface leaves
   free. Records are checked per set.
-* The exact replay count, and CTRL.CLEAR clearing within 6 hclk cycles after
-  the walk starts, which the bench cannot observe.
+* The exact replay count under traffic (it is checked only for isolated
+  same-set pairs), and CTRL.CLEAR clearing within 6 hclk cycles after the walk
+  starts, which the bench cannot observe.
 * Counter wrap at 2^48, which no run reaches.
 * The outcome of a clear cut by hresetn less than 8 hclk cycles after its
   write, which the interface leaves open.
-* Scan shift and test_mode, which have their own simulation.
+* Scan shift, which has its own simulation. test_mode is driven only in the
+  core reset checks of +test=reset_core.
 * A random start state in RTL simulation. Verilator starts the bench from
   zeros, and the random starts are those of the gate-level runs of sign-off.

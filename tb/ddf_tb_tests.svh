@@ -7,8 +7,12 @@
   localparam int READY_STRETCH = 2;
   localparam int READY_NEVER   = 3;
 
-  localparam int WORKLOAD_BEATS   = 3000;
-  localparam int TRANSFER_OFFSETS = 36;
+  localparam int  WORKLOAD_BEATS     = 3000;
+  localparam int  TRANSFER_OFFSETS   = 36;
+  localparam int  REPLAY_PAIR_ROUNDS = 4;
+  localparam int  BANK_RATE_PER_SET  = 4;
+  localparam real BANK_RATE_MINIMUM  = 0.9;
+  localparam int  WALK_READY_CYCLES  = 138;
 
   // ==========================================================================
   // Workload: uniform random keys from 1,024 values at full rate
@@ -31,6 +35,33 @@
     $display("workload: %0d rows in %0d cycles", rows_accepted, window);
     end_scan();
     $display("FIGURE workload_end_ns %0.1f", $realtime);
+    check_counters();
+
+    // one row per cycle into each bank alone, four new keys to a set on a
+    // cleared filter, timed from the first row taken to the last record out
+    for (int bank = 0; bank < BANKS; bank++) begin
+      clear_idle();
+      make_rounds(pool, BANKS'(1) << bank, BANK_RATE_PER_SET);
+      rows_accepted      = 0;
+      first_accept_cycle = -1;
+      send_list(pool);
+      wait_sent();
+      for (int cycles = 0; model.waiting() != 0; cycles++) begin
+        @(posedge core_clk);
+        if (cycles > 4 * pool.size()) begin
+          fail($sformatf("bank %0d: records not out", bank));
+          break;
+        end
+      end
+      window = core_cycle - first_accept_cycle;
+      rate   = real'(rows_accepted) / real'(window);
+      $display("bank %0d alone: %0d rows in %0d cycles", bank, rows_accepted, window);
+      if (rate < BANK_RATE_MINIMUM) begin
+        fail($sformatf("bank %0d alone took %0.3f rows per cycle, expected at least %0.2f", bank, rate,
+                       BANK_RATE_MINIMUM));
+      end
+      end_scan();
+    end
     check_counters();
   endtask
 
@@ -221,6 +252,67 @@
     u_source.idle_percent = 0;
     readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
     check_counters();
+
+    end_order();
+    check_counters();
+  endtask
+
+  // The two ends of a scan are offered independently, so s_axis_tready must
+  // rise the same number of edges after the later of the two is taken, be it
+  // the end beat, the end record or both on one edge.
+  task automatic end_order();
+    int latency [3];
+    bit beat_taken;
+    bit record_taken;
+    bit both_offered;
+    int cycles;
+    for (int order = 0; order < 3; order++) begin
+      readies(READY_NEVER, 0, READY_NEVER, 0);
+      send_end();
+      both_offered = 0;
+      for (cycles = 0; !both_offered && cycles < 2000; cycles++) begin
+        @(posedge core_clk);
+        both_offered = m_axis_tvalid && m_axis_tlast && spill_valid
+                    && spill_data[SPILL_KIND_LSB +: 2] == KIND_END;
+      end
+      if (!both_offered) begin
+        fail("end beat and end record not offered");
+        readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+        wait_idle();
+        return;
+      end
+
+      // first end taken, then the other a few cycles later
+      beat_taken   = 0;
+      record_taken = 0;
+      case (order)
+        0:       u_spill_ready.set(READY_ALWAYS, 100);
+        1:       u_distinct_ready.set(READY_ALWAYS, 100);
+        default: readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+      endcase
+      for (cycles = 0; !(beat_taken && record_taken) && cycles < 100; cycles++) begin
+        @(posedge core_clk);
+        beat_taken   = beat_taken || (m_axis_tvalid && m_axis_tready && m_axis_tlast);
+        record_taken = record_taken || (spill_valid && spill_ready);
+        if (cycles == 4) begin
+          readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+        end
+      end
+
+      latency[order] = 0;
+      while (!s_axis_tready && latency[order] < 100) begin
+        @(posedge core_clk);
+        latency[order]++;
+      end
+      wait_idle();
+    end
+    $display("s_axis_tready after the scan end: %0d edges with the end beat last, %0d with the end record",
+             latency[0], latency[1]);
+    $display("  last and %0d with both on one edge", latency[2]);
+    if (latency[0] != latency[1] || latency[0] != latency[2]) begin
+      fail($sformatf("s_axis_tready rose %0d, %0d and %0d edges after the scan end for the three orders",
+                     latency[0], latency[1], latency[2]));
+    end
   endtask
 
   // ==========================================================================
@@ -355,6 +447,7 @@
   task automatic test_spill();
     logic [63:0] keys [$];
     logic [63:0] more [$];
+    longint      uncertain_before;
     make_pool(keys, 2600);
     u_distinct_ready.set(READY_RANDOM, 80);
     u_spill_ready.stretch(150, 500, 20, 80);
@@ -378,6 +471,19 @@
     if (snapshot_last[COUNT_VICTIMS] == 0 || snapshot_last[COUNT_UNCERTAIN] == 0) begin
       fail("spill run made no victims or no uncertain rows");
     end
+
+    // every spill flag: each set of each bank filled, spilled by its fifth key
+    // and then missed by a sixth, which must leave as uncertain
+    clear_idle();
+    uncertain_before = snapshot_last[COUNT_UNCERTAIN];
+    make_rounds(keys, '1, 6);
+    send_list(keys);
+    end_scan();
+    check_counters();
+    if (snapshot_last[COUNT_UNCERTAIN] - uncertain_before != longint'(SET_SLOTS)) begin
+      fail($sformatf("spill flag sweep gave %0d uncertain rows, expected %0d",
+                     snapshot_last[COUNT_UNCERTAIN] - uncertain_before, SET_SLOTS));
+    end
   endtask
 
   // ==========================================================================
@@ -389,6 +495,7 @@
     logic [63:0] keys [4];
     logic [63:0] key;
     int          set;
+    longint      replays_before;
 
     readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
     u_source.idle_percent = 0;
@@ -435,6 +542,27 @@
     check_counters();
     if (snapshot_last[COUNT_REPLAYS] == 0) begin
       fail("no replay was counted");
+    end
+
+    // two rows of one set alone in a bank: the second meets the first in the
+    // read stage and enters the replay queue exactly once
+    replays_before = snapshot_last[COUNT_REPLAYS];
+    for (int round = 0; round < REPLAY_PAIR_ROUNDS; round++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        set     = random.below(SETS);
+        keys[0] = key_in_slot(bank, set);
+        keys[1] = key_in_slot(bank, set);
+        keys[2] = new_key();
+        keys[3] = new_key();
+        send(keys, 32'h0000_FFFF, 0);
+      end
+      wait_idle();
+    end
+    end_scan();
+    check_counters();
+    if (snapshot_last[COUNT_REPLAYS] - replays_before != longint'(REPLAY_PAIR_ROUNDS * BANKS)) begin
+      fail($sformatf("%0d isolated same-set pairs gave %0d replays", REPLAY_PAIR_ROUNDS * BANKS,
+                     snapshot_last[COUNT_REPLAYS] - replays_before));
     end
   endtask
 
@@ -929,6 +1057,112 @@
     // reset in each cycle of a control transfer and of a snapshot
     reset_transfer_sweep(1, 0, CTRL_CLEAR, 1, pool);
     reset_transfer_sweep(1, 0, CTRL_SNAPSHOT, 1, pool);
+    check_counters();
+
+    test_mode_resets(pool);
+  endtask
+
+  // ==========================================================================
+  // Core reset in test mode
+  // ==========================================================================
+  // Both resets are held while test_mode changes, so that it is static for
+  // the traffic in between.
+  task automatic both_resets_low();
+    @(posedge hclk);
+    #0.5;
+    core_rst_n       = 1'b0;
+    hresetn          = 1'b0;
+    core_phase       = PHASE_LOOSE;
+    core_phase_edges = 0;
+    hclk_phase       = PHASE_LOOSE;
+    hclk_phase_edges = 0;
+  endtask
+
+  // hresetn first, then core_rst_n away from a core_clk edge; returns the
+  // edges from the release of core_rst_n until s_axis_tready is seen high
+  task automatic release_and_time(output int edges);
+    #(reset_minimum_ns());
+    @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b1;
+    edges = 0;
+    while (!s_axis_tready && edges < 4 * WALK_LIMIT) begin
+      @(posedge core_clk);
+      edges++;
+    end
+    wait_walk();
+  endtask
+
+  task automatic test_mode_resets(ref logic [63:0] pool [$]);
+    logic [63:0] crowd [$];
+    int          functional_edges;
+    int          test_edges;
+    int          other_bank;
+
+    // release timing in functional mode, then in test mode
+    readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    wait_idle();
+    both_resets_low();
+    release_and_time(functional_edges);
+    both_resets_low();
+    test_mode = 1'b1;
+    release_and_time(test_edges);
+    $display("s_axis_tready after core_rst_n rises: %0d edges in functional mode, %0d in test mode",
+             functional_edges, test_edges);
+    if (test_edges != WALK_READY_CYCLES + 1 || functional_edges != test_edges + 2) begin
+      fail($sformatf("s_axis_tready seen %0d edges after core_rst_n rose in test mode, %0d in functional mode",
+                     test_edges, functional_edges));
+    end
+
+    // a victim held on the spill stream and a row held on m_axis, then a core
+    // reset: both outputs and s_axis_tready fall on the first edge
+    make_crowded_pool(crowd, 1, 5);
+    readies(READY_ALWAYS, 100, READY_NEVER, 0);
+    send4(crowd[0], crowd[1], crowd[2], crowd[3]);
+    send4(crowd[4], new_key(), new_key(), new_key());
+    wait_sent();
+    for (int cycles = 0; !spill_valid && cycles < 200; cycles++) begin
+      @(posedge core_clk);
+    end
+    wait_core(20);
+    u_distinct_ready.set(READY_NEVER, 0);
+    other_bank = (key_bank(crowd[0]) + 1) % BANKS;
+    send4(key_in_slot(other_bank, random.below(SETS)), new_key(), new_key(), new_key());
+    for (int cycles = 0; !(m_axis_tvalid && spill_valid && s_axis_tready); cycles++) begin
+      @(posedge core_clk);
+      if (cycles > 200) begin
+        fail("test mode: outputs not offered with the input open");
+        break;
+      end
+    end
+    core_reset_assert();
+    @(posedge core_clk);
+    for (int edge_count = 2; edge_count <= 3; edge_count++) begin
+      @(posedge core_clk);
+      if (s_axis_tready || m_axis_tvalid || spill_valid) begin
+        fail($sformatf("test mode: edge %0d after core_rst_n fell: tready %0d, tvalid %0d, spill_valid %0d",
+                       edge_count, s_axis_tready, m_axis_tvalid, spill_valid));
+      end
+    end
+    readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+    #(reset_minimum_ns());
+    core_rst_n = 1'b1;
+    wait_walk();
+
+    // traffic and counters in test mode
+    send_list(pool);
+    end_scan();
+    check_counters();
+
+    // back to functional mode
+    both_resets_low();
+    test_mode = 1'b0;
+    release_and_time(functional_edges);
+    send_list(pool);
+    end_scan();
     check_counters();
   endtask
 

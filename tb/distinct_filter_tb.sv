@@ -771,6 +771,38 @@ module distinct_filter_tb;
     end
   endfunction
 
+  // per_slot new keys for every set of the banks in bank_mask, listed in
+  // rounds of one key per set, so that rows of one set lie far apart
+  function automatic void make_rounds(ref logic [63:0] list [$], input logic [BANKS-1:0] bank_mask,
+                                      input int per_slot);
+    logic [63:0] slot_keys [SET_SLOTS][$];
+    logic [63:0] key;
+    int          slot;
+    int          slots_wanted;
+    int          slots_filled;
+    slots_wanted = $countones(bank_mask) * SETS;
+    slots_filled = 0;
+    while (slots_filled < slots_wanted) begin
+      key  = new_key();
+      slot = key_bank(key) * SETS + key_set(key);
+      if (bank_mask[key_bank(key)] && slot_keys[slot].size() < per_slot) begin
+        slot_keys[slot].push_back(key);
+        if (slot_keys[slot].size() == per_slot) begin
+          slots_filled++;
+        end
+      end
+    end
+
+    list.delete();
+    for (int round = 0; round < per_slot; round++) begin
+      for (int index = 0; index < SET_SLOTS; index++) begin
+        if (slot_keys[index].size() > round) begin
+          list.push_back(slot_keys[index][round]);
+        end
+      end
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Waiting for the filter
   // --------------------------------------------------------------------------
