@@ -5,7 +5,8 @@
 FLOW_HOME   ?= /opt/orfs/flow
 BUILD       ?= build
 FLOW_CORES  ?= 4
-# Detailed routing, the longest step, takes a fixed count of its own.
+# Detailed routing, the longest step, takes a fixed count of its own, in
+# the route and ECO stages.
 ROUTE_CORES ?= 8
 PLATFORM_DIR_ASAP7 := $(FLOW_HOME)/platforms/asap7
 
@@ -160,7 +161,7 @@ $(1)-route: $(1)-grt
 # routing left no marker it copies the database unchanged.
 $(1)-eco: $(1)-route
 	$$(call run_stage,$(2),eco,route,$$(call eco_inputs,$(2)), \
-	  $$(call orfs,$(2),run,RUN_SCRIPT=$(CURDIR)/flow/$(2)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
+	  $$(call orfs,$(2),run,RUN_SCRIPT=$(CURDIR)/flow/$(2)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES)) && \
 	  $$(call stage_report,$(2),$$(call results,$(2))/5_route.odb,extracted,eco))
 
 $(1)-finish: $(1)-eco

@@ -27,7 +27,7 @@ top_place_inputs     = flow/$(TOP)/place.tcl flow/scripts/top_scan_stitch.tcl \
 top_cts_inputs       = flow/$(TOP)/clock.tcl flow/$(TOP)/layout.mk
 top_grt_inputs       = flow/$(TOP)/layout.mk
 top_route_inputs     = flow/$(TOP)/layout.mk
-top_finish_inputs    = flow/$(TOP)/layout.mk flow/$(TOP)/layer_rc.tcl
+top_finish_inputs    = flow/$(TOP)/layout.mk flow/$(TOP)/layer_rc.tcl flow/lib/cut_resistance.tcl
 
 # Timing, partition clock pins and area of one stage at the slow and fast
 # corners, each in a session of its own, side by side, and with BOXES a
@@ -77,7 +77,7 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(call run_stage,$(TOP),route,grt,$(top_route_inputs), \
-	  $(call orfs,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) && \
+	  $(call orfs,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(ROUTE_CORES)) && \
 	  $(call top_report,$(TOP_RESULTS)/5_route.odb,extracted,route))
 
 top-finish: top-route

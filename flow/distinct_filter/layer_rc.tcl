@@ -6,3 +6,6 @@
 # of the final report. The values are those of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The vias' resistance, for the final extraction.
+source flow/lib/cut_resistance.tcl

@@ -9,7 +9,7 @@
 # ps. With both corners loaded, a branch behind a clock gate keeps the slow
 # corner's latency up to the gate at the fast corner too, and hold from
 # gated to free flops read 18 ps better than in a session of its own, as
-# sign-off times it: the repair therefore aims ECO_HOLD_MARGIN above zero.
+# sign-off times it: the repair therefore aims hold_margin above zero.
 #
 # The layout is extracted here, with the vias' resistance. When hold is met
 # and detailed routing left no marker, the database is copied on unchanged.
@@ -18,6 +18,12 @@
 # resized cells are legalized with every other cell locked, and routing and
 # fill are redone. The database is written before the last extraction,
 # which drops the wires' patches.
+
+# Hold target (ps). With 30, the store's worst hold path read +8.5 ps in
+# this session after the new routing and -10.6 ps in a session with the
+# fast corner alone: about 20 ps go to the new routing and 19 to the two
+# corners loaded together.
+set hold_margin 50
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -113,7 +119,7 @@ foreach inst [$block getInsts] {
 # The routing layers and adjustments of the flow's global routing.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Only new and resized cells may move when they are legalized.
 set changed {}

@@ -10,10 +10,5 @@
 # the nets that still carry markers again.
 export DETAILED_ROUTE_END_ITERATION = 12
 
-# Hold target of the ECO on the routed database (ps): the flow's margin and
-# the 18 ps by which a session with both corners loaded reads hold from
-# gated to free flops better than sign-off (flow/lib/eco.tcl).
-export ECO_HOLD_SLACK_MARGIN = 30
-
 # Extraction in the final report counts the vias' resistance.
 export PRE_FINAL_REPORT_TCL = flow/lib/cut_resistance.tcl
