@@ -654,8 +654,9 @@ bank and each verify store lane registers rst_n once more. Every crossing is
 idle at the reset value on both sides, and both of its ends are held idle
 while either reset is active. A reset of one side therefore looks to the
 other like a withdrawn request and never like a new one. In test_mode the
-internal resets and the partitions' reset registers are bypassed, and the
-resets follow the pins.
+synchronizers and the partitions' own reset registers are bypassed. The top's
+reset register for each partition stays in the path, so a partition's reset
+follows the pin one core_clk edge later.
 
 8.2 Core Reset Alone
 --------------------

@@ -53,6 +53,12 @@ switch $parasitics {
     source flow/lib/cut_resistance.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # The timer sees the extraction only once it is read back: left as
+    # extracted, a store path read 35 ps of slack that sign-off put at -216.
+    set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] stage_report_[pid].spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
   }
 }
 puts "stage report: $level, $corner corner, $sdc, $parasitics parasitics,\
