@@ -2,8 +2,9 @@
 # eco.tcl : hold and routing ECO on a routed partition
 # ============================================================================
 
-# Repairs hold on the routed and filled database, with the slow and fast
-# corners loaded, so that every buffer it adds is judged against setup too.
+# Repairs setup, where it is missed, and hold on the routed and filled
+# database, with the slow and fast corners loaded, so that every buffer it
+# adds is judged against setup too.
 # A first store ECO, run with the fast corner alone, put 360 ps of delay
 # cells on a path to a register file's write enable and missed setup by 95
 # ps. With both corners loaded, a branch behind a clock gate keeps the slow
@@ -11,7 +12,7 @@
 # gated to free flops read 18 ps better than in a session of its own, as
 # sign-off times it: the repair therefore aims hold_margin above zero.
 #
-# The layout is extracted here, with the vias' resistance. When hold is met
+# The layout is extracted here, with the vias' resistance. When timing is met
 # and detailed routing left no marker, the database is copied on unchanged.
 # With markers alone, the nets that carry them lose their wires and are
 # routed again. Otherwise fillers come out, hold is repaired, the new and
@@ -19,11 +20,9 @@
 # fill are redone. The database is written before the last extraction,
 # which drops the wires' patches.
 
-# Hold target (ps). With 30, the store's worst hold path read +8.5 ps in
-# this session after the new routing and -10.6 ps in a session with the
-# fast corner alone: about 20 ps go to the new routing and 19 to the two
-# corners loaded together.
-set hold_margin 50
+# Hold target (ps): the flow's 10 and the 18 ps by which this session reads
+# hold from gated to free flops better than sign-off, with some to spare.
+set hold_margin 30
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -33,10 +32,18 @@ set ::clock_tree_built 1
 source $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 
+# The timer sees the extraction only once it is read back, for each corner:
+# left as extracted, a store path read 35 ps of setup slack that sign-off
+# put at -216, and the first ECO at 30 ps put its hold buffers on it.
 proc read_parasitics {} {
   source flow/lib/cut_resistance.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
   puts "eco: parasitics extracted from the layout"
 }
 read_parasitics
@@ -72,9 +79,9 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "eco: [llength $marker_nets] nets carry routing markers"
 
-set hold_met [expr {[sta::worst_slack_cmd min] >= 0}]
-if {$hold_met && [llength $marker_nets] == 0} {
-  puts "eco: hold met and no marker, database copied unchanged"
+set timing_met [expr {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0}]
+if {$timing_met && [llength $marker_nets] == 0} {
+  puts "eco: timing met and no marker, database copied unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
@@ -85,7 +92,7 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
-if {$hold_met} {
+if {$timing_met} {
   # ==========================================================================
   # Markers alone
   # ==========================================================================
@@ -119,6 +126,9 @@ foreach inst [$block getInsts] {
 # The routing layers and adjustments of the flow's global routing.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Only new and resized cells may move when they are legalized.
