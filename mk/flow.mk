@@ -99,7 +99,8 @@ cts_inputs       = flow/$(1)/clock.tcl flow/lib/clock.tcl flow/lib/post_cts.tcl 
 grt_inputs       = flow/$(1)/config.mk
 route_inputs     = flow/$(1)/config.mk flow/lib/route.mk
 eco_inputs       = flow/$(1)/eco.tcl flow/lib/eco.tcl flow/lib/cut_resistance.tcl
-finish_inputs    = flow/scripts/layout_image.py flow/lib/cut_resistance.tcl
+finish_inputs    = flow/scripts/layout_image.py flow/lib/cut_resistance.tcl flow/lib/net_names.tcl \
+                   flow/lib/final_report.tcl
 views_inputs     = flow/scripts/write_views.tcl constraints/common/partition.tcl \
                    constraints/$(1)/func.sdc constraints/$(1)/flow.sdc
 

@@ -10,5 +10,6 @@
 # the nets that still carry markers again.
 export DETAILED_ROUTE_END_ITERATION = 12
 
-# Extraction in the final report counts the vias' resistance.
-export PRE_FINAL_REPORT_TCL = flow/lib/cut_resistance.tcl
+# Extraction in the final report counts the vias' resistance, and inner
+# nets named like a port are renamed before the netlist is written.
+export PRE_FINAL_REPORT_TCL = flow/lib/final_report.tcl
