@@ -6,15 +6,20 @@ LEVELS     := fingerprint_bank verify_store distinct_filter
 CI_CHECKS  ?= lock,design,bench
 CI_VIEWS   := $(BUILD)/ci-views
 
-.PHONY: ci ci-function ci-place ci-views ci-early ci-floorplan
+.PHONY: ci ci-function ci-mutants ci-place ci-views ci-early ci-floorplan
 
-ci: ci-function ci-place ci-early ci-floorplan
+ci: ci-function ci-mutants ci-place ci-early ci-floorplan
 
 # function checks at every level
 ci-function:
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-$$level || exit 1; \
 	done
+
+# Coverage and mutants of the bench, which runs at the top level and
+# reaches every partition through it.
+ci-mutants:
+	$(SIGNOFF) run signoff/distinct_filter.toml --only coverage,mutants --out $(BUILD)/signoff/ci-mutants
 
 # the main partition through global placement
 ci-place: bank-place bank-place-check

@@ -571,13 +571,20 @@ module fingerprint_bank
   // ==========================================================================
   // Verify response capture
   // ==========================================================================
-  // Simulation only. The check is live from the end of the first reset:
-  // before that, flops hold whatever the simulator gave them at time zero.
+  // Simulation only. The check is live once a reset of at least 8 cycles
+  // has been seen: before that, flops hold whatever the simulator gave them
+  // at time zero, and a short pulse of such a value is no reset.
 `ifndef SYNTHESIS
-  logic response_slot_check_live = 1'b0;
+  logic       response_slot_check_live = 1'b0;
+  logic [3:0] response_slot_check_reset_cycles = 4'd0;
 
   always @(posedge core_clk) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      response_slot_check_reset_cycles <= 4'd0;
+    end else if (response_slot_check_reset_cycles != 4'd15) begin
+      response_slot_check_reset_cycles <= response_slot_check_reset_cycles + 4'd1;
+    end
+    if (response_slot_check_reset_cycles >= 4'd8) begin
       response_slot_check_live <= 1'b1;
     end
   end

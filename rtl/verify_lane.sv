@@ -222,13 +222,20 @@ module verify_lane
     );
   end
 
-  // Simulation only. The check is live from the end of the first reset:
-  // before that, flops hold whatever the simulator gave them at time zero.
+  // Simulation only. The check is live once a reset of at least 8 cycles
+  // has been seen: before that, flops hold whatever the simulator gave them
+  // at time zero, and a short pulse of such a value is no reset.
 `ifndef SYNTHESIS
-  logic same_address_check_live = 1'b0;
+  logic       same_address_check_live = 1'b0;
+  logic [3:0] same_address_check_reset_cycles = 4'd0;
 
   always @(posedge core_clk) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      same_address_check_reset_cycles <= 4'd0;
+    end else if (same_address_check_reset_cycles != 4'd15) begin
+      same_address_check_reset_cycles <= same_address_check_reset_cycles + 4'd1;
+    end
+    if (same_address_check_reset_cycles >= 4'd8) begin
       same_address_check_live <= 1'b1;
     end
   end

@@ -55,3 +55,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops and chains are stitched after placement"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["vrsp_valid"]
+reason = "a response returns in a fixed slot VERIFY_LATENCY cycles after its request, so the bank takes it by its own slot ring; vrsp_valid is read only by a simulation assertion that checks the slot"
