@@ -1,0 +1,111 @@
+====================================
+Run Record: Partition Sign-off Runs
+====================================
+
+1. Runs
+=======
+
+Each partition was taken to GDS by the flow (``make bank-views``,
+``make verify-views``) and given whole sign-off runs, each in a folder of
+its own under build/signoff_runs. The table lists the checks that failed in
+each run.
+
+=========  ================  =========  ======================================================
+Run        Level             Commit     Failed checks
+=========  ================  =========  ======================================================
+store1     verify_store      707f751    coverage, mutants, gatesim, routing, ir, drc, lvs,
+                                        slack (-95.3 ps), electrical, record
+store2     verify_store      42f0114    mutants, gatesim, ir, slack (-215.8 ps), electrical,
+                                        record
+store3     verify_store      7e5f023    mutants, gatesim, ir, slack (-12.8 ps), electrical,
+                                        record
+store4     verify_store      see below  mutants, ir, slack (-12.8 ps), electrical, record
+bank1      fingerprint_bank  7e5f023    gatesim, equiv, rtl, structure, power, ir, slack
+                                        (-1.1 ps), record
+bank2      fingerprint_bank  see below  slack (-1.1 ps), record
+=========  ================  =========  ======================================================
+
+store4 and bank2 ran on the layouts of store3 and bank1, finished again with
+the net renaming of section 2.4, and on the RTL with the assertion guard of
+section 2.5.
+
+2. Causes and Fixes
+===================
+
+2.1 Router Patches
+------------------
+
+store1 found 7,713 Min_Area markers on M2 and 5,699 V1 enclosure markers.
+The ECO wrote its database after extract_parasitics, which drops the
+router's patches. The ECO now writes the database first, and routing, DRC
+and LVS passed from store2 on.
+
+2.2 Extraction Not Seen by the Timer
+------------------------------------
+
+The flow's stage reports and the ECO extracted the layout in the same
+session and timed it at once. The timer does not see an extraction that is
+not read back: the same store database read +35.4 ps of setup slack left as
+extracted and -215.8 ps with the extraction written and read back, which is
+what sign-off reported. The ECO of store2 had therefore put about 510 ps of hold
+buffers on a path from compare_key to a register file's write enable. The
+ECO and the reports now read the extraction back for each corner, and the
+cuts get the platform's via resistance (V1 to V3 17.2 ohm and so on), which
+the technology LEF leaves at zero. The ECO of store3 started from the routed
+database at -6.1 ps setup and +2.7 ps hold and ended at -6.8 ps and +8.4 ps
+in its own session (2,190 cells new or resized). Sign-off then read -12.8 ps
+setup and +12.2 ps hold.
+
+2.3 Gate Simulation From Random Values
+--------------------------------------
+
+The bank's response slot assertion fired at time zero in every gate-level
+run of store1, because flops start at random values there. A guard that
+armed the check after the first reset low still fired with one random seed
+in store3, on a one-cycle low of the bank's reset register before the real
+reset. The check is now armed by a reset of at least 8 cycles, and gatesim
+passed in store4.
+
+2.4 Port Name on an Inner Net
+-----------------------------
+
+bank1 failed equivalence, gate simulation and power on the same cause. An
+inner net of the bank kept the name scan_out[0] after scan stitching and
+port buffering, and the Verilog netlist tied it to the port with a second
+driver:
+
+.. code-block:: text
+
+   fail drivers: 1 nets with drivers that can fight not listed under
+   [[allow]] what = "drivers": scan_out[0]
+   fail registers: 8 of 6670 registers' next states differ from the
+   synthesised netlist: u_row_fifo.g_entry[0].stored[106], ...
+
+The layout was right. The finish stage now renames such a net before the
+netlist is written, and bank2 passed equivalence, gate simulation, power
+and IR. The views came out byte for byte the same.
+
+2.5 Register File Straps
+------------------------
+
+store1 read 0.97% of static drop on VDD at the clock buffers beside the
+register files, against an average of 0.07%. Each 8.4 um wide macro met only
+one or two pairs of the core's M5 straps. The macros now carry their own M5
+straps at half the core's pitch, and the drop fell to 0.86% (store3). The
+limit is 0.75%.
+
+3. What Stays Open
+==================
+
+* verify_store setup -12.8 ps at the slow corner, from vreq3_valid to the
+  input clock gate of lane 3 (2 endpoints). The ECO's session, with both
+  corners loaded, read -6.8 ps on the same database.
+* verify_store slew: 19 scan-enable pins at up to 0.3315 ns, against 0.32.
+* verify_store IR drop 0.86% against 0.75%. The limits add 1.5 mW to each
+  register file's Liberty power, which gives about 5.9 mW a macro where the
+  requirements state 1.5 mW.
+* verify_store mutants 73.3% (22 of 30), against 85%.
+* fingerprint_bank setup -1.1 ps from the row_id[11] port to the row input
+  register (3 endpoints).
+* The record check needs a row in runs/signoff.csv from a run with
+  --record.
