@@ -130,7 +130,9 @@ Plusargs              Checks                                                    
                       for every lane pair, a set filled and overfilled in one      P2, P6, M1
                       beat, same-set rows after every gap from 0 to 23 cycles
                       (one of them released at retire), three same-set rows in
-                      replay order, long runs of one set, false matches
+                      replay order, long runs of one set, false matches, and in
+                      every way of every bank a false match by one byte (0, 2,
+                      3, 4 or 7), which must be distinct
 +test=spill           2,600 distinct keys and 800 more, spill_ready low for        R2, Murphi P3
                       stretches of 150 to 500 cycles, then stopped for 2,000
                       cycles while input continues; input must be held back.
@@ -347,6 +349,59 @@ enable of a macro. Sign-off sets such a read-enable mutant aside by rule when
 its analysis finishes, which it did not do on this design. With the new runs
 the twelve runs take 3.1 s of simulation together (tb_survivors), and line
 and branch coverage are both 100%.
+
+4.4 Verify Store Survivors
+--------------------------
+
+The mutants check of the verify_store level left nine survivors out of 30
+(run mut_store, 73.3%). One now has a new test that covers its kind of fault,
+and none can change the top-level ports in functional mode, as listed below.
+The run of the verify_store level after the new test is tb_store_mutbytes.
+
+======  =========================================  =====================================================  =================
+Mutant  Change                                     Test that kills it, or reason                          Run
+======  =========================================  =====================================================  =================
+0, 18   input_insert of lanes 3 and 2 stuck at 1   Not observable. Every bank drives vreq_insert equal    tb_store_mutbytes
+                                                   to vreq_valid, so the insert bit is 1 in every
+                                                   request that reaches the compare stage
+22      compare_insert of lane 3 stuck at 1 in     Not observable, for the same reason. A probe that      tb_store_mutbytes
+        the write enable                           matches is kept from writing by the match itself,
+                                                   which mutant 23 showed is tested
+6, 12   byte_equal of lane 3 stuck at 1, way 2     Not observable. A way is compared only when its        tb_store_mutbytes
+        byte 5 and way 0 byte 1                    fingerprint matches, and two keys that differ in
+                                                   byte 1, 5 or 6 alone never share bank, set and
+                                                   fingerprint, because that byte (or the carry it
+                                                   makes) always reaches hash bits 22 to 0.
+                                                   +test=sameset now stores a key in every way of every
+                                                   bank and probes it with a key that differs in byte
+                                                   0, 2, 3, 4 or 7 alone, which must be distinct
+1, 15   Write clock of one macro in lanes 3 and 2  Not observable. The write lands half a cycle early     tb_store_mutbytes
+        inverted                                   with the same address and data, and no read of that
+                                                   set comes within 9 cycles of it. Only timing
+                                                   analysis can see it
+4       Reset register of lane 3 stuck at 1        Not observable. The lane's stations drain within 4     tb_store_mutbytes
+                                                   cycles of a reset that lasts at least 35, the bank
+                                                   ignores responses while it is in reset, and a key
+                                                   written during the reset lands in a way that the
+                                                   walk has made invalid
+100     vrsp_valid of lane 2 not reset             Not observable. The extra response cycle arrives       tb_store_mutbytes
+                                                   while bank 2 is in reset, and the bank uses
+                                                   vrsp_valid only in an assertion that is off then
+======  =========================================  =====================================================  =================
+
+The new part of +test=sameset was seen to fail in two scratch builds with
+byte_equal held at 1 in every lane, once for byte 0 of way 0 and once for
+byte 3 of way 2. Each left four distinct records missing, one per bank. A key
+that differs in byte 0 alone keeps its bank, set and fingerprint only when
+the carry or borrow of the hash sum runs from byte 1 to bit 37, so the bench
+builds such keys on purpose. The insert pipeline of the store serves no
+function while vreq_insert is tied to vreq_valid, and only a bench at the
+store's own ports, or removing that port, would answer mutants 0, 18 and 22.
+The verify_store level stays at 22 of 30 (73.3%) in tb_store_mutbytes. The top
+level still passes in tb_top_bytes, with 28 of 30 mutants caught (93.3%), 100%
+in control logic, line and branch coverage at 100% and 3.6 s of simulation for
+the twelve runs.
+
 
 5. Not Covered
 ==============

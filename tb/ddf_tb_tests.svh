@@ -325,10 +325,53 @@
     logic [63:0] second;
     logic [63:0] crowd [$];
     logic [63:0] keys [4];
+    logic [31:0] keep;
     int          bank;
     int          set;
+    bit          taken [BANKS][SETS];
+    int          positions [5] = '{0, 2, 3, 4, 7};
 
     readies(READY_ALWAYS, 100, READY_ALWAYS, 100);
+
+    // One-byte false matches in every way of every bank. Bytes 1, 5 and 6 are
+    // left out, because a change in one of them alone always moves the bank,
+    // set or fingerprint. Unused lanes are sent empty, so that no other row
+    // reaches a set of this part.
+    foreach (positions[index]) begin
+      for (bank = 0; bank < BANKS; bank++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          forever begin
+            first = (positions[index] == 0) ? carry_key() : new_key();
+            if (key_bank(first) == bank && !taken[bank][key_set(first)] &&
+                byte_partner(first, positions[index], second)) begin
+              break;
+            end
+          end
+          set = key_set(first);
+          taken[bank][set] = 1'b1;
+
+          keep = '0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            keys[lane] = '0;
+          end
+          for (int filler = 0; filler < way; filler++) begin
+            do begin
+              keys[filler] = key_in_slot(bank, set);
+            end while (key_fingerprint(keys[filler]) == key_fingerprint(first));
+            keep[8*filler +: 8] = 8'hFF;
+          end
+          keys[way] = first;
+          keep[8*way +: 8] = 8'hFF;
+          send(keys, keep, 0);
+
+          keys[0] = second;
+          send(keys, 32'h0000_00FF, 0);
+          keys[1] = first;
+          send(keys, 32'h0000_FFFF, 0);
+        end
+      end
+    end
+    wait_idle();
 
     // one new key in two lanes of one beat, every lane pair, and in all four
     for (int left = 0; left < LANES; left++) begin

@@ -682,6 +682,33 @@ module distinct_filter_tb;
     end
   endtask
 
+  // a key of the same bank, set and fingerprint that differs in one byte only
+  function automatic bit byte_partner(logic [63:0] key, int position, output logic [63:0] partner);
+    logic [63:0] value;
+    logic [63:0] other;
+    value = hash_value(key);
+    for (int step = 1; step < 256; step++) begin
+      partner = key ^ (64'(step) << (8 * position));
+      other   = hash_value(partner);
+      if (other[22:0] == value[22:0]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A change in byte 0 keeps the bank, set and fingerprint only when its carry
+  // or borrow runs through sum bits 36:8 into bit 37, so this key sets those
+  // bits and a few below them all to one value.
+  function automatic logic [63:0] carry_key();
+    logic [63:0] total;
+    logic [63:0] run;
+    total = random.next();
+    run   = ((64'd1 << 37) - 64'd1) & ~((64'd1 << random.below(9)) - 64'd1);
+    total = random.percent(50) ? (total | run) : (total & ~run);
+    return total - HASH_CONSTANT;
+  endfunction
+
   function automatic void send(logic [63:0] keys [4], logic [31:0] keep, logic last, int gap = 0);
     logic [255:0] data;
     logic [127:0] user;
