@@ -16,50 +16,63 @@ The picture shows the top level at placement: the west block (input, hash,
 crossbar, skid queues, registers), the four banks and the verify store in the
 middle, and the east block (merge and spill output).
 
-**The design is not signed off.** No level has had a whole `signoff run`
-yet. The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** Both partitions have been taken to GDS
+and through whole `signoff run`s; the top level has been placed, given its
+clock tree and globally routed on the partitions' final views, and its
+detailed routing had not ended when these records were written. The open
+items are listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
-Figures name the run that gave them; the run records are in `runs/`.
+Figures name the run that gave them. Sign-off runs are named by their output
+folder (build/signoff_runs/NAME); the run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk, slow corner, placed, fingerprint_bank | WNS >= -47 ps (5%) | -17.4 ps (res_way[1] port) | runs/placement.rst, bank place |
-| core_clk, slow corner, global route, fingerprint_bank | 0 | setup +0.7 ps, hold +28.9 ps; fast hold +7.5 ps | runs/placement.rst, bank grt |
-| core_clk, slow corner, placed, verify_store | WNS >= -47 ps | 0.0 ps | runs/placement.rst |
-| core_clk, detailed route, verify_store (before ECO) | 0 | setup +35.0 ps slow; hold -20.5 ps fast | runs/placement.rst |
-| core_clk, top own paths at placement | WNS >= -47 ps | -404.4 ps (counter increments); -282.9 ps after the clock tree | runs/placement.rst |
-| Sustained rows per cycle, 1,024 random keys | >= 3.0 | 3.28 (depth 8); 3.280 at depth 24 | bench test=workload; `make sustained` |
+| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | -39.0 ps at placement, -6.3 ps after the clock tree | runs/top_timing.rst |
+| Placed timing, fingerprint_bank | WNS >= -47 ps | -17.4 ps at placement, -2.5 ps after the clock tree | bank place, cts |
+| Placed timing, verify_store | WNS >= -47 ps | -7.2 ps after the clock tree | store cts |
+| fingerprint_bank sign-off, setup / hold | >= 0 | -1.1 ps (3 port endpoints) / +2.5 ps | bank2 |
+| fingerprint_bank sign-off, other checks | pass | every other check passes (IR, DRC, LVS, routing, equivalence, gatesim, crossings) except record | bank2 |
+| verify_store sign-off, setup / hold | >= 0 | -12.8 ps (2 endpoints) / +12.2 ps | store4 |
+| verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store4 |
+| verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins | store4 |
+| Top level, global route | 0 overflow | 0 overflow; setup -567.9 ps on one row-bus net to u_bank3, otherwise -27.9 ps | top grt (flow report) |
+| Top level, detailed route, GDS, sign-off | clean | not finished | |
+| Sustained rows per cycle, 1,024 random keys | >= 3.0 | 3.28 at depth 8, 3.280 at depth 24 | bench4; `make sustained` |
 | Verify round trip | <= 8 cycles | 5 cycles at each of u_bank0..u_bank3 | `make round-trip` |
-| Bench runs | 12 of 12 | 11 of 12 (test=reset_hclk open) | `signoff run --only design,bench` |
-| Landing checks | pass | `.ci/run` passed from a clean clone in 19 minutes, with the bench miss listed | `.ci/run` at commit of this README's table |
-| REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
+| Bench runs | 12 of 12 | 12 of 12 pass | bench4 |
+| Coverage, lines / branches | >= 90% | 100% / 100% | tb_top_bytes |
+| Mutants, top level (all / control) | 85% / 70% | 93.3% / 100% | tb_top_bytes |
+| Mutants, verify_store level | 85% | 73.3% (survivors not observable at the top's ports) | tb_store_mutbytes |
+| Scan shift, partitions | every chain flushed | 10 chains (bank), 3 chains (store), all flushed | `scripts/scan_shift.sh` |
 | SLVT share | <= 32% | 0% (LVT only) | `make check-slvt` |
 | M7 reservation | one third free | 2,054 of 6,150 tracks (33.4%) | `make check-m7` |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% at placement | `make check-floorplan` |
-| Setup and hold, every mode and corner, extracted | 0 | not run (no whole signoff run) | |
-| Static IR drop | 3% (2.25% top, 0.75% a partition) | not run | |
-| DRC, LVS, antenna | clean | not run | |
-| Coverage, mutants | 90%, 85% / 70% | not run | |
+| REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
+
+![fingerprint_bank at GDS](runs/bank_final.png)
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and bus plan (`doc/`);
 Murphi models of the bank protocol and pipeline (`make model`); the full RTL
-at REPLAY_DEPTH 8; the testbench and reference model; the partition flow
-through detailed routing; the top flow through placement; the project's own
-target checks.
+at REPLAY_DEPTH 8, with the top's placed timing inside 5% of the period; the
+testbench (12 of 12 runs), reference model, coverage and top-level mutants,
+now in CI; both partitions through detailed routing, ECO, GDS and views, with
+whole sign-off runs; the top through global routing on the final views; the
+project's own target checks.
 
-Open, each with its reason in `signoff/pending` or in the run records:
+Open, each with its figure in `signoff/pending`:
 
-- test=reset_hclk: a transfer driven while hresetn is low makes
-  ahb_hreadyout fall during the reset.
-- Whole sign-off runs at every level, flat timing with extracted parasitics,
-  IR drop, DRC and LVS have not been run. The top level has not been taken
-  past its clock tree, and its own paths miss by up to 404 ps at placement.
-- Mutants and coverage are not yet in CI, since the bench does not yet pass
-  every run.
+- Top level: detailed routing, GDS, the whole sign-off run, flat timing, the
+  IR sum and the clock arrival across levels. RTL freeze is not declared.
+- fingerprint_bank setup -1.1 ps and verify_store setup -12.8 ps at the slow
+  corner; verify_store slew on scan-enable pins and IR drop 0.863%.
+- verify_store-level mutants at 73.3%.
+- A transfer driven while hresetn is low (outside AHB-Lite) is held and
+  completed after the reset; `make ahb-in-reset` shows it.
+- The record check of every level (runs/signoff.csv) has not been written.
 
 ## Tools
 
@@ -76,6 +89,9 @@ Verilator, Icarus Verilog, KLayout, and rumur for the Murphi models
 | `.ci/run` | the landing checks (`make ci`) |
 | `make bank-place`, `make verify-place`, `make top-place` | a level through placement |
 | `make bank-route`, `make verify-finish`, `make bank-views` | routing, GDS and hand-off views of a partition |
+| `make top-finish` | the top level to GDS on the partitions' views |
+| `make signoff` | every level to GDS, a whole sign-off run of each, then `make checks` |
+| `make ahb-in-reset` | the listed AHB-in-reset miss |
 | `make round-trip sustained xcheck model-check` | the project's own bench scripts |
 | `make checks` | the project's own target checks |
 | `make model` | the Murphi models |
