@@ -23,8 +23,8 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-24  distinct_filter   bench (RTL)     n/a       n/a      n/a     n/a       n/a    n/a        README, 11 of 12 runs
 2026-12-24  distinct_filter   place (input)   -39.0     -348.6   -0.8    n/r       n/a    7,430      top_timing.rst
 2026-12-24  distinct_filter   clock tree      -6.3      -8.6     +7.3    n/a       n/a    n/r        top_timing.rst
-2026-12-24  fingerprint_bank  sign-off bank2  -1.1      -2.0     +2.5    0         0      4,724      partition_signoff.rst
-2026-12-24  verify_store      sign-off store4 -12.8     -15.5    +12.2   0         0      1,815      partition_signoff.rst
+2026-12-24  fingerprint_bank  signoff bank2   -1.1      -2.0     +2.5    0         0      4,724      partition_signoff.rst
+2026-12-24  verify_store      signoff store4  -12.8     -15.5    +12.2   0         0      1,815      partition_signoff.rst
 2026-12-24  distinct_filter   global route    -567.9    -623.4   -11.3   0         n/a    n/r        README (one net to u_bank3)
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
