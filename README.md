@@ -10,16 +10,17 @@ implemented in ASAP7 at 1.067 GHz (938 ps) as a top level with four placed
 copies of the fingerprint bank partition and one verify store partition,
 and AHB-Lite registers on a 500 MHz fabric clock.
 
-![Top level at placement](runs/top_place.png)
+![Top level at GDS](runs/top_final.png)
 
-The picture shows the top level at placement: the west block (input, hash,
+The picture shows the top level at GDS: the west block (input, hash,
 crossbar, skid queues, registers), the four banks and the verify store in the
 middle, and the east block (merge and spill output).
 
 **The design is not signed off.** Both partitions have been taken to GDS
-and through whole `signoff run`s; the top level has been placed, given its
-clock tree and globally routed on the partitions' final views, and its
-detailed routing had not ended when these records were written. The open
+and through whole `signoff run`s. The top level has been taken to GDS once on
+the partitions' final views (detailed routing with no marker), without an
+ECO, and its whole sign-off run had not ended when these records were
+written. The open
 items are listed in `signoff/pending` and below.
 
 ## Targets and measured results
@@ -38,7 +39,9 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store4 |
 | verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins | store4 |
 | Top level, global route | 0 overflow | 0 overflow; setup -567.9 ps on one row-bus net to u_bank3, otherwise -27.9 ps | top grt (flow report) |
-| Top level, detailed route, GDS, sign-off | clean | not finished | |
+| Top level, detailed route | 0 markers | 0 markers after 8,723 s | top route (flow) |
+| Top level, final layout, slow setup / fast hold | >= 0 | -60.7 ps (skid queue writes) / -27.1 ps (east block), extracted, no ECO | top final (flow report) |
+| Top level, whole sign-off run | pass | not finished | top1 |
 | Sustained rows per cycle, 1,024 random keys | >= 3.0 | 3.28 at depth 8, 3.280 at depth 24 | bench4; `make sustained` |
 | Verify round trip | <= 8 cycles | 5 cycles at each of u_bank0..u_bank3 | `make round-trip` |
 | Bench runs | 12 of 12 | 12 of 12 pass | bench4 |
@@ -65,8 +68,9 @@ project's own target checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top level: detailed routing, GDS, the whole sign-off run, flat timing, the
-  IR sum and the clock arrival across levels. RTL freeze is not declared.
+- Top level: setup -60.7 ps and hold -27.1 ps on the final layout with no
+  ECO yet; the whole sign-off run, flat timing, the IR sum and the clock
+  arrival across levels. RTL freeze is not declared.
 - fingerprint_bank setup -1.1 ps and verify_store setup -12.8 ps at the slow
   corner; verify_store slew on scan-enable pins and IR drop 0.863%.
 - verify_store-level mutants at 73.3%.
