@@ -19,8 +19,7 @@ middle, and the east block (merge and spill output).
 **The design is not signed off.** Both partitions have been taken to GDS
 and through whole `signoff run`s. The top level has been taken to GDS once on
 the partitions' final views (detailed routing with no marker), without an
-ECO, and its whole sign-off run had not ended when these records were
-written. The open
+ECO, and given a first whole sign-off run (runs/top_signoff.rst). The open
 items are listed in `signoff/pending` and below.
 
 ## Targets and measured results
@@ -41,7 +40,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | Top level, global route | 0 overflow | 0 overflow; setup -567.9 ps on one row-bus net to u_bank3, otherwise -27.9 ps | top grt (flow report) |
 | Top level, detailed route | 0 markers | 0 markers after 8,723 s | top route (flow) |
 | Top level, final layout, slow setup / fast hold | >= 0 | -60.7 ps (skid queue writes) / -27.1 ps (east block), extracted, no ECO | top final (flow report) |
-| Top level, whole sign-off run | pass | not finished | top1 |
+| Top level, whole sign-off run | pass | fails structure, crossings, macros, electrical, slack, ir, lvs and clocks; DRC not ended (runs/top_signoff.rst) | top1 |
 | Sustained rows per cycle, 1,024 random keys | >= 3.0 | 3.28 at depth 8, 3.280 at depth 24 | bench4; `make sustained` |
 | Verify round trip | <= 8 cycles | 5 cycles at each of u_bank0..u_bank3 | `make round-trip` |
 | Bench runs | 12 of 12 | 12 of 12 pass | bench4 |
