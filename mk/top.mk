@@ -27,6 +27,7 @@ top_place_inputs     = flow/$(TOP)/place.tcl flow/scripts/top_scan_stitch.tcl \
 top_cts_inputs       = flow/$(TOP)/clock.tcl flow/$(TOP)/layout.mk
 top_grt_inputs       = flow/$(TOP)/layout.mk
 top_route_inputs     = flow/$(TOP)/layout.mk
+top_eco_inputs       = flow/$(TOP)/eco.tcl flow/lib/cut_resistance.tcl
 top_finish_inputs    = flow/$(TOP)/layout.mk flow/$(TOP)/layer_rc.tcl flow/lib/cut_resistance.tcl
 
 # Timing, partition clock pins and area of one stage at the slow and fast
@@ -34,7 +35,10 @@ top_finish_inputs    = flow/$(TOP)/layout.mk flow/$(TOP)/layer_rc.tcl flow/lib/c
 # picture of the layout.
 #
 # top_report DATABASE PARASITICS STAGE
-top_report = for corner in slow fast; do \
+#
+# It runs in a subshell of its own, so that a failed stage ahead of it in an
+# && chain stops the recipe.
+top_report = ( for corner in slow fast; do \
 	  CORNER=$$corner DATABASE=$(1) PARASITICS=$(2) PLATFORM_DIR=$(PLATFORM_DIR_ASAP7) \
 	    BOXES=$(BUILD)/$(TOP)/$(3)_boxes_$$corner.txt \
 	    openroad -no_splash -exit -threads 1 flow/scripts/top_stage_report.tcl \
@@ -42,12 +46,12 @@ top_report = for corner in slow fast; do \
 	done; wait; \
 	klayout -zz -r flow/scripts/top_image.py -rd boxes=$(BUILD)/$(TOP)/$(3)_boxes_slow.txt \
 	  -rd out=$(BUILD)/$(TOP)/$(3).png; \
-	grep -h "^summary" $(BUILD)/$(TOP)/$(3)_slow.txt $(BUILD)/$(TOP)/$(3)_fast.txt
+	grep -h "^summary" $(BUILD)/$(TOP)/$(3)_slow.txt $(BUILD)/$(TOP)/$(3)_fast.txt )
 
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-sources top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-finish top-sources top-clean
 
 top-synth:
 	$(call run_stage,$(TOP),synth,none,$(top_synth_inputs), \
@@ -80,8 +84,15 @@ top-route: top-grt
 	  $(call orfs,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(ROUTE_CORES)) && \
 	  $(call top_report,$(TOP_RESULTS)/5_route.odb,extracted,route))
 
-top-finish: top-route
-	$(call run_stage,$(TOP),finish,route,$(top_finish_inputs), \
+# The ECO works on the routed database (5_3_fillcell.odb) and writes the
+# one that the finish stage reads (5_route.odb).
+top-eco: top-route
+	$(call run_stage,$(TOP),eco,route,$(top_eco_inputs), \
+	  $(call orfs,$(TOP),run,RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES)) && \
+	  $(call top_report,$(TOP_RESULTS)/5_route.odb,extracted,eco))
+
+top-finish: top-eco
+	$(call run_stage,$(TOP),finish,eco,$(top_finish_inputs), \
 	  $(call orfs,$(TOP),do-finish do-gds) && \
 	  $(call top_report,$(TOP_RESULTS)/6_final.odb,extracted,final))
 

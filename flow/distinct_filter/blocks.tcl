@@ -14,6 +14,8 @@ set ::top_blocks(rules) {
   ahb  {^u_register_block\.}
 }
 set ::top_blocks(default)      west
+# port name patterns by the block at their edge (pins.tcl)
+set ::top_blocks(port_rules)   {east {^(m_axis_|spill_)} ahb {^(ahb_|hclk$|hresetn$)} west {^s_axis_}}
 set ::top_blocks(fanout_limit) 32
 
 proc named_block {name} {
@@ -27,24 +29,10 @@ proc named_block {name} {
   return $::top_blocks(default)
 }
 
-# Dict of block name to its instances, and the cell area of each (um2).
-proc top_block_members {} {
-  set db_block [ord::get_db_block]
-  array set owner {}
-  set members [dict create west {} east {} ahb {}]
-  set wave {}
-  foreach inst [$db_block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
-      continue
-    }
-    set name [$inst getName]
-    if {[regexp {[.$]} $name]} {
-      set owner($name) [named_block $name]
-      lappend wave $inst
-    }
-  }
-
-  # one net step a wave
+# Spreads each owner in the wave to the cells one net step away, until no
+# new cell is reached.
+proc spread_blocks {owner_name wave} {
+  upvar 1 $owner_name owner
   while {[llength $wave] > 0} {
     set next {}
     foreach inst $wave {
@@ -66,6 +54,56 @@ proc top_block_members {} {
     }
     set wave $next
   }
+}
+
+# Dict of block name to its instances, and the cell area of each (um2).
+proc top_block_members {} {
+  set db_block [ord::get_db_block]
+  array set owner {}
+  set members [dict create west {} east {} ahb {}]
+  set wave {}
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[regexp {[.$]} $name]} {
+      set owner($name) [named_block $name]
+      lappend wave $inst
+    }
+  }
+
+  spread_blocks owner $wave
+
+  # A cell on a port's net that no named cell reaches (a port buffer on a
+  # constant output, say) joins the block at the port's edge, as pins.tcl
+  # places them: the first top layout left five constant spill outputs'
+  # buffers in the west block, 320 um from their east pins. This second
+  # pass comes after the first, so that the named cells claim all they
+  # reach.
+  set wave {}
+  foreach bterm [$db_block getBTerms] {
+    set block ""
+    foreach {edge_block pattern} $::top_blocks(port_rules) {
+      if {[regexp $pattern [$bterm getName]]} {
+        set block $edge_block
+        break
+      }
+    }
+    set net [$bterm getNet]
+    if {$block eq "" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[info exists owner([$inst getName])] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set owner([$inst getName]) $block
+      lappend wave $inst
+    }
+  }
+  spread_blocks owner $wave
 
   set areas [dict create west 0.0 east 0.0 ahb 0.0]
   foreach inst [$db_block getInsts] {

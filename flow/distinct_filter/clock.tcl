@@ -303,6 +303,18 @@ foreach name $::partition_clock_pins {
   }
 }
 
+# The last net into a partition's clock pin ends in a routing cell that the
+# partition's obstruction fills. With the tree's double-spacing rule, global
+# routing counted it as overflow and spent 30 extra iterations on each such
+# net before it dropped the rule itself (GRT-0273, about 20 minutes in all).
+foreach name $::partition_clock_pins {
+  set net [[[$block findInst $name] findITerm core_clk] getNet]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    puts "clock: [$net getName] into $name/core_clk routed without the tree's spacing rule"
+  }
+}
+
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -419,9 +431,13 @@ for {set chain [expr {$scan_bits - $top_chains}]} {$chain < $scan_bits} {incr ch
   set in_buffer  [scan_port_buffer $block [$block findBTerm "scan_in\[$chain\]"]]
   set out_buffer [scan_port_buffer $block [$block findBTerm "scan_out\[$chain\]"]]
   set order [order_chain $flops [$in_buffer getLocation] [$out_buffer getLocation]]
-  if {[string match *sync*stage1* [[lindex $order end] getName]]} {
+  # No chain ends on a synchronizer's first stage. Every first stage is a
+  # sync_2ff's stage1; a pattern that also asked for 'sync' in the name let
+  # chain 55 end on u_reset_control.u_core_to_hclk.stage1 in the first top
+  # layout, which the crossings check failed.
+  if {[string match *.stage1* [[lindex $order end] getName]]} {
     for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-      if {![string match *sync*stage1* [[lindex $order $index] getName]]} {
+      if {![string match *.stage1* [[lindex $order $index] getName]]} {
         set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
         break
       }
@@ -443,6 +459,21 @@ estimate_parasitics -placement
 # ============================================================================
 # Repair with the tree in place
 # ============================================================================
-repair_timing_helper
+# The new scan order leaves its links unbuffered, so the design rules are
+# repaired ahead of timing. The worst hold paths before repair go to the
+# log, and the database is kept, so that a repair that runs out of buffers
+# can be read.
+write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -fields {slew cap fanout} -digits 1
+}
+repair_design_helper
+
+# The top's registers arrive over some 140 ps at the slow corner, gated
+# branches and the far blocks latest, and hold repair needs close to 10,000
+# buffers: one run stopped at the stock cap of 20% of the instances
+# (RSZ-0060), so the cap is raised.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 global_connect

@@ -1,89 +1,178 @@
 # ============================================================================
-# eco.tcl : timing repair round on the routed top level
+# eco.tcl : slew, setup and hold ECO on the routed top level
 # ============================================================================
 
 # Runs inside the flow's environment (make run RUN_SCRIPT=...) on the routed
-# database, with the sign-off parasitics of each corner in ECO_SPEF_DIR. The
-# result is written as 5_3_fillcell.odb of the variant named by the caller.
+# and filled database, with the slow and fast corners loaded, and writes the
+# database that the finish stage reads (5_route.odb).
+#
+# The layout is extracted here, with the vias' resistance, and read back for
+# each corner. When timing and the design rules are met and detailed routing
+# left no marker, the database is copied on unchanged. Otherwise fillers
+# come out, slew, setup and hold are repaired, the new and resized cells are
+# legalized with every other cell locked, and only the nets whose pins
+# changed or moved lose their wires and are routed again: a whole detailed
+# route of the top takes some 145 minutes at 8 threads. The database is
+# written before the last extraction, which drops the wires' patches.
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_DATABASE)
-source $::env(LAYER_PARASITICS_FILE)
+# Hold target (ps). With both corners in one session a branch behind a clock
+# gate keeps the slow corner's latency up to the gate at the fast corner
+# too, so hold from gated to free flops reads better here than in sign-off's
+# session of one corner (18 ps in the store's ECO).
+set hold_margin 25
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
+proc read_parasitics {} {
+  source flow/lib/cut_resistance.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  puts "eco: parasitics extracted from the layout"
 }
+read_parasitics
+
+proc slack_summary {} {
+  set text {}
+  foreach corner $::env(CORNERS) {
+    lappend text [format "%s setup %.1f ps, hold %.1f ps" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  lappend text "[sta::max_slew_violation_count] slew misses"
+  return [join $text "; "]
+}
+puts "eco: before, [slack_summary]"
 
 set block [ord::get_db_block]
+
+# Nets with markers left by detailed routing.
+set marker_nets {}
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  error "eco: no detailed routing report $drc_report"
+}
+set channel [open $drc_report]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $marker_nets $net] < 0} {
+        lappend marker_nets $net
+      }
+    }
+  }
+}
+close $channel
+puts "eco: [llength $marker_nets] nets carry routing markers"
+
+set timing_met [expr {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0 && \
+  [sta::max_slew_violation_count] == 0}]
+if {$timing_met && [llength $marker_nets] == 0} {
+  puts "eco: timing met and no marker, database copied unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
 
 # ============================================================================
 # State before the edits
 # ============================================================================
-# Nets whose pins change or whose cells move lose their wires, so that the
-# router lays them again. Every other net keeps its routing.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]@[[$inst getMaster] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
   }
   return [lsort $pins]
 }
 
+remove_fillers
+
 array set pins_before {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+  if {![$net isSpecial]} {
     set pins_before([$net getName]) [net_pins $net]
   }
 }
-
-set locked {}
+set before [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # ============================================================================
 # Repair
 # ============================================================================
-remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
 
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# only new and resized cells move
+# Only new and resized cells may move when they are legalized.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+puts "eco: $changed cells new or resized"
 
 # ============================================================================
-# Reroute
+# Reroute of the touched nets
 # ============================================================================
-set rerouted 0
-foreach net [$block getNets] {
+set rerouted {}
+foreach net [concat [$block getNets] $marker_nets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set name [$net getName]
-  if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
+  if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net] && \
+      [lsearch -exact $marker_nets $net] < 0} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
+  lappend rerouted $name
 }
-utl::info FLW 950 "ECO: $rerouted nets lose their wires"
+puts "eco: [llength [lsort -unique $rerouted]] nets lose their wires"
+global_route -end_incremental -allow_congestion
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+set route_args {}
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1
+
+# ============================================================================
+# Fill and result
+# ============================================================================
 filler_placement $::env(FILL_CELLS)
 global_connect
+check_placement
 
-write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+read_parasitics
+puts "eco: after, [slack_summary]"

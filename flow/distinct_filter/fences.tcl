@@ -31,29 +31,83 @@ set x_pitch  [expr {[lindex [$m5_grid getGridX] 1] - $x_offset}]
 set y_offset [lindex [$m4_grid getGridY] 0]
 set y_pitch  [expr {[lindex [$m4_grid getGridY] 1] - $y_offset}]
 
-proc aligned {value want pitch} {
+# The mirrored banks of a column share an edge, so each is moved away from
+# the middle of the stack: the lower row down and the upper row up, never
+# into its neighbour. Across the stack the shorter move is taken.
+proc aligned {value want pitch direction} {
   set shift [expr {($want - $value) % $pitch}]
-  if {$shift > $pitch / 2} {
+  if {$direction < 0 && $shift > 0} {
+    set shift [expr {$shift - $pitch}]
+  } elseif {$direction == 0 && $shift > $pitch / 2} {
     set shift [expr {$shift - $pitch}]
   }
   return [expr {$value + $shift}]
 }
 
+set stack_low  [$core yMax]
+set stack_high [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set stack_low  [expr {min($stack_low, [[$inst getBBox] yMin])}]
+    set stack_high [expr {max($stack_high, [[$inst getBBox] yMax])}]
+  }
+}
+set stack_middle [expr {($stack_low + $stack_high) / 2}]
+
+set partitions {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     continue
   }
+  lappend partitions $inst
   lassign [$inst getLocation] x y
   set orientation [$inst getOrient]
   set x_want [expr {$orientation in {MY R180} ? 2 * $x_offset - [$master getWidth] : 0}]
   set y_want [expr {$orientation in {MX R180} ? 2 * $y_offset - [$master getHeight] : 0}]
+  set box [$inst getBBox]
+  if {[$box yMax] <= $stack_middle} {
+    set y_direction -1
+  } elseif {[$box yMin] >= $stack_middle} {
+    set y_direction 1
+  } else {
+    set y_direction 0
+  }
   set status [$inst getPlacementStatus]
   $inst setPlacementStatus PLACED
-  $inst setLocation [aligned $x $x_want $x_pitch] [aligned $y $y_want $y_pitch]
+  $inst setLocation [aligned $x $x_want $x_pitch 0] [aligned $y $y_want $y_pitch $y_direction]
   $inst setPlacementStatus $status
   puts [format "fences: %-9s %s at %.3f %.3f um" [$inst getName] $orientation \
     {*}[lmap value [$inst getLocation] {ord::dbu_to_microns $value}]]
+}
+
+# The moves must leave every pair of partitions apart.
+foreach first $partitions {
+  foreach second $partitions {
+    if {[$first getName] >= [$second getName]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      error "fences: [$first getName] and [$second getName] overlap after the track alignment"
+    }
+  }
+}
+
+# ============================================================================
+# Partition edges closed to the low layers
+# ============================================================================
+# A partition's abstract leaves its outer edge strip (the core margin) open
+# on every layer, and the first top layout ran M2 and M3 wires there, which
+# the layout read as shorts into the partition. Its pins are on M4 and M5
+# only, so M1 to M3 are closed over the whole outline.
+foreach inst $partitions {
+  set box [$inst getBBox]
+  foreach layer {M1 M2 M3} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
 }
 
 # ============================================================================

@@ -9,6 +9,12 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 
+# The flow's slew estimates ran under the extracted ones: its last report
+# read no slew miss where sign-off found 436 pins over 320 ps at the slow
+# corner. Repair aims 20% below the limits.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ============================================================================
 # Clock tree
 # ============================================================================

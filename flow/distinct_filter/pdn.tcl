@@ -108,7 +108,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Partitions
 # ============================================================================
 # Each partition brings its grid up to M6 pins, and the top M7 straps land on
-# them. The halo keeps top rails and straps clear of the partition edge.
+# them. The halo keeps top straps clear of the partition edge. It is half
+# the rows' halo, so that the straps reach past the rail of the first row
+# beside a partition: with equal halos that rail took no via and was fed
+# along its own length (41% of drop in the first whole sign-off run).
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] == "BLOCK"} {
@@ -117,5 +120,5 @@ foreach inst [$block getInsts] {
 }
 
 define_pdn_grid -name partitions -voltage_domains CORE -macro -instances $partitions \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

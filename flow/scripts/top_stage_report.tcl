@@ -42,9 +42,17 @@ switch $parasitics {
     estimate_parasitics -placement
   }
   global_route {
+    # The global route stage leaves its guides beside the database; reading
+    # them back spares a second global route (25 minutes at the top).
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
-    global_route -allow_congestion
+    set guides [file join [file dirname $::env(DATABASE)] route.guide]
+    if {[file exists $guides] && ![catch {read_guides $guides} message]} {
+      puts "top report: global routes read from $guides"
+    } else {
+      puts "top report: no guides read ([expr {[info exists message] ? $message : {no file}}]), routing again"
+      global_route -allow_congestion
+    }
     estimate_parasitics -global_routing
   }
   extracted {
