@@ -303,6 +303,10 @@ foreach name $::partition_clock_pins {
   }
 }
 
+source [file join [file dirname [info script]] late_leaves.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 # The last net into a partition's clock pin ends in a routing cell that the
 # partition's obstruction fills. With the tree's double-spacing rule, global
 # routing counted it as overflow and spent 30 extra iterations on each such

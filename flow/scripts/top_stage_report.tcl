@@ -42,17 +42,12 @@ switch $parasitics {
     estimate_parasitics -placement
   }
   global_route {
-    # The global route stage leaves its guides beside the database; reading
-    # them back spares a second global route (25 minutes at the top).
+    # The stage's guides read back give the clock nets no wires (the tree
+    # read 250 ps early), so the report routes again: about two minutes
+    # once the feeds into the partitions lost their spacing rule.
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
-    set guides [file join [file dirname $::env(DATABASE)] route.guide]
-    if {[file exists $guides] && ![catch {read_guides $guides} message]} {
-      puts "top report: global routes read from $guides"
-    } else {
-      puts "top report: no guides read ([expr {[info exists message] ? $message : {no file}}]), routing again"
-      global_route -allow_congestion
-    }
+    global_route -allow_congestion
     estimate_parasitics -global_routing
   }
   extracted {

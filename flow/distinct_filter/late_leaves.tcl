@@ -1,0 +1,162 @@
+# ============================================================================
+# late_leaves.tcl : late leaves of the free tree fed again
+# ============================================================================
+
+# Legalization moves the tree's upper buffers off the partitions, some by
+# 100 um, and the free flops of the east block's south half came about
+# 200 ps after the top's register mean at the slow corner, which hold repair
+# could not make up for. A leaf buffer whose flops arrive more than
+# late_limit after the mean is fed again like a partition pin: from the
+# free tree net in its own block whose arrival, with the new feed's length,
+# comes nearest to the leaf's target without passing it. Delay buffers at
+# the leaf take up what is left, and alone delay a leaf that is as early.
+#
+# Sourced by clock.tcl after the partition feeds, with its procedures and
+# feed settings.
+
+set late_limit 40.0
+
+proc free_tree {root_net} {
+  set nets {}
+  set pending {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pending [$iterm getInst]
+    }
+  }
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend nets [list $inst $net]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend pending [$load getInst]
+      }
+    }
+  }
+  return $nets
+}
+
+proc flop_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc block_side {x} {
+  return [expr {$x < $::stack_west ? "west" : ($x > $::stack_east ? "east" : "middle")}]
+}
+
+proc location_of {inst} {
+  lassign [[$inst findITerm A] getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set root_net [[$block findBTerm core_clk] getNet]
+set target [register_mean]
+set refed 0
+set delayed 0
+set leaves {}
+foreach entry [free_tree $root_net] {
+  lassign $entry inst net
+  set pins [flop_loads $net]
+  if {[llength $pins] > 0} {
+    lappend leaves [list $inst $net [mean_arrival $pins] $pins]
+  }
+}
+
+foreach leaf $leaves {
+  lassign $leaf inst net sinks pins
+  lassign [location_of $inst] leaf_x leaf_y
+  set load_pin [$inst getName]/A
+
+  # early leaves take delay buffers alone
+  if {$target - $sinks > $late_limit} {
+    set delays 0
+    set early [expr {$target - $sinks}]
+    while {$early > $tolerance && $delays < 10} {
+      insert_buffer -load_pins [list $load_pin] -buffer_cell $delay_cell -location [list $leaf_x $leaf_y] \
+        -buffer_name clock_early_delay_${delayed}_$delays -net_name clock_early_delay_${delayed}_$delays
+      estimate_parasitics -placement
+      set early [expr {$target - [mean_arrival $pins]}]
+      incr delays
+    }
+    puts [format "clock: leaf %s at (%.1f, %.1f) from %.1f to %.1f ps against %.1f, %d delay buffers" \
+      [$inst getName] $leaf_x $leaf_y $sinks [mean_arrival $pins] $target $delays]
+    incr delayed
+    continue
+  }
+  if {$sinks - $target <= $late_limit} {
+    continue
+  }
+  set input_arrival [pin_arrival [$inst getName]/A]
+  set want [expr {$input_arrival - ($sinks - $target)}]
+
+  # taps of the free tree in the leaf's block, none of them a leaf
+  set best ""
+  set best_reach -1e30
+  foreach entry [free_tree $root_net] {
+    lassign $entry tap tap_net
+    if {$tap eq $inst || [llength [flop_loads $tap_net]] > 0} {
+      continue
+    }
+    lassign [[$tap findITerm Y] getAvgXY] found x y
+    set tap_x [ord::dbu_to_microns $x]
+    set tap_y [ord::dbu_to_microns $y]
+    if {[block_side $tap_x] ne [block_side $leaf_x]} {
+      continue
+    }
+    set corners [list [list $tap_x $tap_y] [list $tap_x $leaf_y] [list $leaf_x $leaf_y]]
+    set reach [expr {[pin_arrival [$tap getName]/Y] + $feed_delay * [path_length $corners]}]
+    if {$reach <= $want && $reach > $best_reach} {
+      set best [list $tap_net $corners]
+      set best_reach $reach
+    }
+  }
+  if {$best eq "" || $best_reach > $input_arrival - $tolerance} {
+    continue
+  }
+  lassign $best tap_net corners
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $tap_net
+  set index 0
+  foreach point [feed_points $corners $feed_step] {
+    estimate_parasitics -placement
+    insert_buffer -load_pins [list $load_pin] -buffer_cell $feed_cell -location $point \
+      -buffer_name clock_leaf_feed_${refed}_$index -net_name clock_leaf_feed_${refed}_$index
+    incr index
+  }
+  estimate_parasitics -placement
+  set early [expr {$target - [mean_arrival $pins]}]
+  set delays 0
+  while {$early > $tolerance && $delays < 10} {
+    insert_buffer -load_pins [list $load_pin] -buffer_cell $delay_cell -location [list $leaf_x $leaf_y] \
+      -buffer_name clock_leaf_delay_${refed}_$delays -net_name clock_leaf_delay_${refed}_$delays
+    estimate_parasitics -placement
+    set early [expr {$target - [mean_arrival $pins]}]
+    incr delays
+  }
+  puts [format "clock: leaf %s at (%.1f, %.1f) from %.1f to %.1f ps against %.1f, %d repeaters, %d delay buffers" \
+    [$inst getName] $leaf_x $leaf_y $sinks [mean_arrival $pins] $target $index $delays]
+  incr refed
+}
+puts "clock: $refed late leaves fed again, $delayed early leaves delayed"
