@@ -7,6 +7,11 @@
 export BANK_VIEWS STORE_VIEWS
 
 TOP         := distinct_filter
+
+# The top's detailed routing and ECO run at a thread count of their own,
+# fixed, since the router repeats its result only at one count. The
+# partitions keep ROUTE_CORES.
+TOP_ROUTE_CORES ?= 12
 TOP_RESULTS  = $(call results,$(TOP))
 TOP_VIEWS    = $(BANK_VIEWS)/fingerprint_bank.lef $(BANK_VIEWS)/fingerprint_bank_slow.lib \
                $(BANK_VIEWS)/fingerprint_bank_fast.lib \
@@ -81,14 +86,14 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(call run_stage,$(TOP),route,grt,$(top_route_inputs), \
-	  $(call orfs,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(ROUTE_CORES)) && \
+	  $(call orfs,$(TOP),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(TOP_ROUTE_CORES)) && \
 	  $(call top_report,$(TOP_RESULTS)/5_route.odb,extracted,route))
 
 # The ECO works on the routed database (5_3_fillcell.odb) and writes the
 # one that the finish stage reads (5_route.odb).
 top-eco: top-route
 	$(call run_stage,$(TOP),eco,route,$(top_eco_inputs), \
-	  $(call orfs,$(TOP),run,RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES)) && \
+	  $(call orfs,$(TOP),run,RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(TOP_ROUTE_CORES)) && \
 	  $(call top_report,$(TOP_RESULTS)/5_route.odb,extracted,eco))
 
 top-finish: top-eco

@@ -1,0 +1,31 @@
+name,figure,value
+fingerprint_bank,bench_rows_per_cycle,3.28
+fingerprint_bank,bench_workload_end_ns,3677.4
+fingerprint_bank,bench_workload_start_ns,199.4
+fingerprint_bank,cell_area_um2,4723.51
+fingerprint_bank,core_area_um2,8510.52
+fingerprint_bank,die_area_um2,8917.83
+fingerprint_bank,excepted_endpoints,0
+fingerprint_bank,exceptions,4
+fingerprint_bank,hold_slack_ns,0.002499
+fingerprint_bank,period_ns,0.938
+fingerprint_bank,power_mw,14.7251
+fingerprint_bank,setup_slack_ns,-0.001054
+fingerprint_bank,synth_cells,25618
+fingerprint_bank,timed_endpoints,27386
+fingerprint_bank,wire_length_um,218302
+verify_store,bench_rows_per_cycle,3.28
+verify_store,bench_workload_end_ns,3677.4
+verify_store,bench_workload_start_ns,199.4
+verify_store,cell_area_um2,1815.22
+verify_store,core_area_um2,11013.7
+verify_store,die_area_um2,11515.2
+verify_store,excepted_endpoints,0
+verify_store,exceptions,4
+verify_store,hold_slack_ns,0.012153
+verify_store,period_ns,0.938
+verify_store,power_mw,125.215
+verify_store,setup_slack_ns,-0.012849
+verify_store,synth_cells,6891
+verify_store,timed_endpoints,12134
+verify_store,wire_length_um,118393
