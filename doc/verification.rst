@@ -402,6 +402,22 @@ level still passes in tb_top_bytes, with 28 of 30 mutants caught (93.3%), 100%
 in control logic, line and branch coverage at 100% and 3.6 s of simulation for
 the twelve runs.
 
+A store-level testbench (verify_store_tb) was then added as an extra bench of
+the verify_store level. It drives the store's ports with its own model of the
+four lanes in three runs: +test=directed (every entry written, then probes
+that differ from a stored key in one byte or one bit, with and without
+insert, keys in two ways, and an insert followed by probes 1 and 3 cycles
+later), +test=random (12,000 cycles of mixed traffic) and +test=reset (eight
+resets in mid-traffic, with vrsp_valid and the writes checked from the second
+edge of each). It catches mutants 0, 18, 22, 6, 12, 4 and 100, and the
+verify_store level reaches 28 of 30 (93.3%) and 20 of 20 in control logic
+(runs store_tb_mut and store5). Mutants 1 and 15 still survive. Their write
+lands half a cycle early with the same address, data and enable, which only a
+read of the same set on that edge could see. The interface names that case
+without an outcome (Interface, section 9), so the bench keeps that slot idle. The bench was seen to fail once, with one expected match
+inverted in a scratch copy. Note that the sign-off command counts an extra
+bench for mutants and coverage but not at a release.
+
 
 5. Not Covered
 ==============
