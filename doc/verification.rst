@@ -414,7 +414,7 @@ verify_store level reaches 28 of 30 (93.3%) and 20 of 20 in control logic
 (runs store_tb_mut and store5). Mutants 1 and 15 still survive. Their write
 lands half a cycle early with the same address, data and enable, which only a
 read of the same set on that edge could see. The interface names that case
-without an outcome (Interface, section 9), so the bench keeps that slot idle. The bench was seen to fail once, with one expected match
+without an outcome (Distinct Filter Interface, section 9), so the bench keeps that slot idle. The bench was seen to fail once, with one expected match
 inverted in a scratch copy. Note that the sign-off command counts an extra
 bench for mutants and coverage but not at a release.
 
