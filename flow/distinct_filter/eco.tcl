@@ -15,11 +15,11 @@
 # route of the top takes some 145 minutes at 8 threads. The database is
 # written before the last extraction, which drops the wires' patches.
 
-# Hold target (ps). With both corners in one session a branch behind a clock
-# gate keeps the slow corner's latency up to the gate at the fast corner
-# too, so hold from gated to free flops reads better here than in sign-off's
-# session of one corner (18 ps in the store's ECO).
-set hold_margin 25
+# Targets (ps). On the first top layout this session read setup -60.7 ps
+# and hold -27.1 ps, as sign-off did, so small margins serve: they cover
+# the change in parasitics that the reroute brings.
+set setup_margin 5
+set hold_margin  10
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -116,8 +116,8 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+if {[sta::worst_slack_cmd max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 
