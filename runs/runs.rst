@@ -26,6 +26,11 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-24  fingerprint_bank  signoff bank2   -1.1      -2.0     +2.5    0         0      4,724      partition_signoff.rst
 2026-12-24  verify_store      signoff store4  -12.8     -15.5    +12.2   0         0      1,815      partition_signoff.rst
 2026-12-24  distinct_filter   global route    -567.9    -623.4   -11.3   0         n/a    n/r        README (one net to u_bank3)
+2026-12-24  fingerprint_bank  signoff bank3   -1.1      -2.0     +2.5    0         0      4,724      README (record written)
+2026-12-24  verify_store      signoff store5  -12.8     -15.5    +12.2   0         0      1,815      README (record written)
+2026-12-24  distinct_filter   place (2nd)     -158.4    -1127.1  -0.5    n/r       n/a    n/r        top_closure.rst
+2026-12-24  distinct_filter   clock tree (2)  -6.5      -10.9    +0.9    n/a       n/a    n/r        top_closure.rst
+2026-12-24  distinct_filter   global rt (2)   -62.2     -140.8   -4.2    0         n/a    n/r        top_closure.rst
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

@@ -17,10 +17,12 @@ crossbar, skid queues, registers), the four banks and the verify store in the
 middle, and the east block (merge and spill output).
 
 **The design is not signed off.** Both partitions have been taken to GDS
-and through whole `signoff run`s. The top level has been taken to GDS once on
-the partitions' final views (detailed routing with no marker), without an
-ECO, and given a first whole sign-off run (runs/top_signoff.rst). The open
-items are listed in `signoff/pending` and below.
+and through whole `signoff run`s (bank3, store5), which are open only on the
+items listed in `signoff/pending`. The top level was taken to GDS once
+(runs/top_signoff.rst) and is now being laid out a second time with the
+fixes that its first sign-off run called for (runs/top_closure.rst): the
+picture above is still the first layout. The open items are listed in
+`signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -29,16 +31,16 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | -39.0 ps at placement, -6.3 ps after the clock tree | runs/top_timing.rst |
+| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | second layout: -158.4 ps at placement (unsized counter carry chain), -6.5 ps after the clock tree (hold +11.4 slow, +0.9 fast) | top place, cts (flow reports, runs/top_closure.rst) |
 | Placed timing, fingerprint_bank | WNS >= -47 ps | -17.4 ps at placement, -2.5 ps after the clock tree | bank place, cts |
 | Placed timing, verify_store | WNS >= -47 ps | -7.2 ps after the clock tree | store cts |
-| fingerprint_bank sign-off, setup / hold | >= 0 | -1.1 ps (3 port endpoints) / +2.5 ps | bank2 |
-| fingerprint_bank sign-off, other checks | pass | every other check passes (IR, DRC, LVS, routing, equivalence, gatesim, crossings) except record | bank2 |
-| verify_store sign-off, setup / hold | >= 0 | -12.8 ps (2 endpoints) / +12.2 ps | store4 |
-| verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store4 |
-| verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins | store4 |
-| Top level, global route | 0 overflow | 0 overflow; setup -567.9 ps on one row-bus net to u_bank3, otherwise -27.9 ps | top grt (flow report) |
-| Top level, detailed route | 0 markers | 0 markers after 8,723 s | top route (flow) |
+| fingerprint_bank sign-off, setup / hold | >= 0 | -1.1 ps (3 port endpoints) / +2.5 ps | bank2, bank3 |
+| fingerprint_bank sign-off, other checks | pass | every other check passes (IR, DRC, LVS, routing, equivalence, gatesim, crossings); record written | bank3 |
+| verify_store sign-off, setup / hold | >= 0 | -12.8 ps (2 endpoints) / +12.2 ps | store4, store5 |
+| verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store5 |
+| verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins | store5 |
+| Top level, global route | 0 overflow | second layout: 0 overflow in 187 s; setup -62.2 ps (ten endpoints), hold -4.2 ps fast | top grt (flow report, runs/top_closure.rst) |
+| Top level, detailed route | 0 markers | first layout: 0 markers after 8,723 s; second layout: running at 12 threads, 116 markers after 13 iterations | top route (flow) |
 | Top level, final layout, slow setup / fast hold | >= 0 | -60.7 ps (skid queue writes) / -27.1 ps (east block), extracted, no ECO | top final (flow report) |
 | Top level, whole sign-off run | pass | fails structure, crossings, macros, electrical, slack, ir, lvs and clocks; DRC not ended (runs/top_signoff.rst) | top1 |
 | Sustained rows per cycle, 1,024 random keys | >= 3.0 | 3.28 at depth 8, 3.280 at depth 24 | bench4; `make sustained` |
@@ -46,7 +48,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | Bench runs | 12 of 12 | 12 of 12 pass | bench4 |
 | Coverage, lines / branches | >= 90% | 100% / 100% | tb_top_bytes |
 | Mutants, top level (all / control) | 85% / 70% | 93.3% / 100% | tb_top_bytes |
-| Mutants, verify_store level | 85% | 73.3% (survivors not observable at the top's ports) | tb_store_mutbytes |
+| Mutants, verify_store level | 85% | 93.3% / 100% control with the store-level bench (extra bench, which does not count at a release) | store_tb_mut, store5 |
 | Scan shift, partitions | every chain flushed | 10 chains (bank), 3 chains (store), all flushed | `scripts/scan_shift.sh` |
 | SLVT share | <= 32% | 0% (LVT only) | `make check-slvt` |
 | M7 reservation | one third free | 2,054 of 6,150 tracks (33.4%) | `make check-m7` |
@@ -68,15 +70,19 @@ project's own target checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top level: setup -60.7 ps and hold -27.1 ps on the final layout with no
-  ECO yet; the whole sign-off run, flat timing, the IR sum and the clock
-  arrival across levels. RTL freeze is not declared.
+- Top level: the second layout (fixes in runs/top_closure.rst) is in
+  detailed routing; its ECO stage (`make top-eco`), GDS and whole sign-off
+  run are still to run. Until then the first layout's record stands
+  (top-signoff-top1). Flat timing, the IR sum and clock arrival across the
+  levels have run only on the first layout or not at all. RTL freeze is not
+  declared.
 - fingerprint_bank setup -1.1 ps and verify_store setup -12.8 ps at the slow
   corner; verify_store slew on scan-enable pins and IR drop 0.863%.
-- verify_store-level mutants at 73.3%.
+- verify_store-level mutants pass only with the store-level extra bench,
+  which the sign-off command does not count at a release; mutants 1 and 15
+  survive it.
 - A transfer driven while hresetn is low (outside AHB-Lite) is held and
   completed after the reset; `make ahb-in-reset` shows it.
-- The record check of every level (runs/signoff.csv) has not been written.
 
 ## Tools
 
@@ -93,6 +99,7 @@ Verilator, Icarus Verilog, KLayout, and rumur for the Murphi models
 | `.ci/run` | the landing checks (`make ci`) |
 | `make bank-place`, `make verify-place`, `make top-place` | a level through placement |
 | `make bank-route`, `make verify-finish`, `make bank-views` | routing, GDS and hand-off views of a partition |
+| `make top-grt`, `make top-route`, `make top-eco` | the top level through global routing, detailed routing and its ECO stage |
 | `make top-finish` | the top level to GDS on the partitions' views |
 | `make signoff` | every level to GDS, a whole sign-off run of each, then `make checks` |
 | `make ahb-in-reset` | the listed AHB-in-reset miss |
