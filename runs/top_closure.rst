@@ -96,3 +96,35 @@ A first version of the report read the stage's guides back instead of
 routing again. With them the clock nets had no wires, the tree read 250 ps
 early, and the report showed -71.6 ps of hold into u_bank1 that the flow
 did not see. That report was discarded.
+
+4. Detailed Route
+=================
+
+Detailed routing of the second layout was started at 17:58 at 12 threads
+(the first layout's took 8,723 s at 8). Its markers by iteration were:
+
+.. code-block:: text
+
+   30833 6627 5640 610 275 267 254 225 203 167 145 116 77 76 53 52 115
+
+Iteration 0 took some 30 minutes and later ones 5 to 10. The last markers
+lie in one spot of the east block, about (360 to 370, 150 to 160) um, next
+to the receive FIFO of bank 1, where the clock tree's hold buffers
+(8,484 in that stage) crowd a block 24.7 um wide: shorts and spacing on M2
+to M4. The first layout, with fewer hold buffers there, reached 0 markers
+in its 14th iteration. This run had not ended when this record was
+written, so the ECO stage, the GDS and a sign-off run of the second layout
+are still to come. If it ends, the next run is the finish stage and a
+sign-off run without DRC (top2). A route that keeps markers in that spot
+calls for room in the east block: a wider block, or hold buffers kept out
+of it, before the route is started again.
+
+5. Not Run
+==========
+
+* The ECO stage of the top (flow/distinct_filter/eco.tcl) has run only as a
+  trial on the first layout's routed database, which it read as sign-off
+  did (setup -60.7 ps, hold -27.1 ps fast, 436 slew pins). The trial was
+  stopped in its detailed route after 21,569 nets had lost their wires.
+* DRC, flat timing, the IR sum, clock arrival across the levels and the
+  scan shift of the top's chains on the second layout.
