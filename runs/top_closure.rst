@@ -105,7 +105,7 @@ Detailed routing of the second layout was started at 17:58 at 12 threads
 
 .. code-block:: text
 
-   30833 6627 5640 610 275 267 254 225 203 167 145 116 77 76 53 52 115
+   30833 6627 5640 610 275 267 254 225 203 167 145 116 101 77 76 53 52 403 115
 
 Iteration 0 took some 30 minutes and later ones 5 to 10. The last markers
 lie in one spot of the east block, about (360 to 370, 150 to 160) um, next
