@@ -106,10 +106,13 @@ Detailed routing of the second layout was started at 17:58 at 12 threads
 .. code-block:: text
 
    30833 6627 5640 610 275 267 254 225 203 167 145 116 101 77 76 53 52 403 115
+   98 57 56 ... 26 26 26 26 (iterations 19 to 25)
 
-Iteration 0 took some 30 minutes and later ones 5 to 10. The last markers
-lie in one spot of the east block, about (360 to 370, 150 to 160) um, next
-to the receive FIFO of bank 1, where the clock tree's hold buffers
+Iteration 0 took some 30 minutes and later ones 5 to 10. From iteration 22
+the count stayed at 26: end-of-line keep-out, spacing, cut spacing and one
+short on M2 to M4, all in one spot of the east block, about (362 to 365,
+155 to 163) um, on nets of bank 1's receive FIFO, one of them the clock of
+its entry 2 (clknet_0_g_receive[1].u_receive.u_fifo.g_entry[2].entry_clk), where the clock tree's hold buffers
 (8,484 in that stage) crowd a block 24.7 um wide: shorts and spacing on M2
 to M4. The first layout, with fewer hold buffers there, reached 0 markers
 in its 14th iteration. This run had not ended when this record was

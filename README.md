@@ -40,7 +40,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store5 |
 | verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins | store5 |
 | Top level, global route | 0 overflow | second layout: 0 overflow in 187 s; setup -62.2 ps (ten endpoints), hold -4.2 ps fast | top grt (flow report, runs/top_closure.rst) |
-| Top level, detailed route | 0 markers | first layout: 0 markers after 8,723 s; second layout: not ended, 115 markers after 19 iterations at 12 threads, in one spot of the east block (runs/top_closure.rst) | top route (flow) |
+| Top level, detailed route | 0 markers | first layout: 0 markers after 8,723 s; second layout: not ended, 26 markers from iteration 22 to 25 at 12 threads, in one spot of the east block (runs/top_closure.rst) | top route (flow) |
 | Top level, final layout, slow setup / fast hold | >= 0 | -60.7 ps (skid queue writes) / -27.1 ps (east block), extracted, no ECO | top final (flow report) |
 | Top level, whole sign-off run | pass | fails structure, crossings, macros, electrical, slack, ir, lvs and clocks; DRC not ended (runs/top_signoff.rst) | top1 |
 | Sustained rows per cycle, 1,024 random keys | >= 3.0 | 3.28 at depth 8, 3.280 at depth 24 | bench4; `make sustained` |
@@ -70,8 +70,8 @@ project's own target checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top level: the second layout (fixes in runs/top_closure.rst) is in
-  detailed routing; its ECO stage (`make top-eco`), GDS and whole sign-off
+- Top level: the second layout (fixes in runs/top_closure.rst) did not
+  finish detailed routing (26 markers left in one spot of the east block); its ECO stage (`make top-eco`), GDS and whole sign-off
   run are still to run. Until then the first layout's record stands
   (top-signoff-top1). Flat timing, the IR sum and clock arrival across the
   levels have run only on the first layout or not at all. RTL freeze is not
