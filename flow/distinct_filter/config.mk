@@ -102,6 +102,8 @@ export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/place.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
-# Repair, clock tree and report settings stand apart, so that a change there
-# reruns the flow from the clock tree and not from synthesis.
+# Repair, clock tree, report and detailed routing settings stand apart, so
+# that a change there reruns the flow from the clock tree or the detailed
+# route and not from synthesis.
 include $(LEVEL_DIR)/layout.mk
+include $(LEVEL_DIR)/route.mk
