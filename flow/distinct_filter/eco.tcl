@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-if {[sta::worst_slack_cmd max] < $setup_margin} {
+if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
