@@ -21,6 +21,11 @@
 set setup_margin 5
 set hold_margin  10
 
+# Slew and capacitance margin (%). The flow's 20 covers the gap between its
+# estimates and the extraction; this session reads the extraction as
+# sign-off does, so half of it serves, and fewer nets are touched.
+set slew_margin  10
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
@@ -115,7 +120,7 @@ foreach inst [$block getInsts] {
 # ============================================================================
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
