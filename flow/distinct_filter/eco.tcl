@@ -65,8 +65,21 @@ set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 if {![file exists $drc_report]} {
   error "eco: no detailed routing report $drc_report"
 }
+# Marker region: the 5 um bins that hold a marker, with their neighbours.
+set dbu [$block getDbUnitsPerMicron]
+set marker_bin [expr {5 * $dbu}]
+set marker_bins [dict create]
 set channel [open $drc_report]
 foreach line [split [read $channel] "\n"] {
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    set i [expr {int(($x0 + $x1) / 2.0 * $dbu) / $marker_bin}]
+    set j [expr {int(($y0 + $y1) / 2.0 * $dbu) / $marker_bin}]
+    foreach di {-1 0 1} {
+      foreach dj {-1 0 1} {
+        dict set marker_bins "[expr {$i + $di}],[expr {$j + $dj}]" 1
+      }
+    }
+  }
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
     foreach source [regexp -all -inline {net:\S+} $sources] {
       set net [$block findNet [string range $source 4 end]]
@@ -77,7 +90,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-puts "eco: [llength $marker_nets] nets carry routing markers"
+puts "eco: [llength $marker_nets] nets carry routing markers, in [dict size $marker_bins] bins of 5 um with their neighbours"
 
 set timing_met [expr {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0 && \
   [sta::max_slew_violation_count] == 0}]
@@ -126,13 +139,25 @@ if {[sta::worst_slack -max] < $setup_margin} {
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Only new and resized cells may move when they are legalized.
+# Only new and resized cells may move when they are legalized, and the
+# cells of the marker region. Markers that stay after detailed routing sit
+# where a receive FIFO's read multiplexer, its scan links and their hold
+# buffers crowd M2 to M4 (second and third routes of the second layout), so
+# those cells get a site of padding on each side and spread out, and all
+# their nets are routed again.
 set locked {}
 set changed 0
+set spread {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set key "[expr {(([$box xMin] + [$box xMax]) / 2) / $marker_bin}],[expr {(([$box yMin] + [$box yMax]) / 2) / $marker_bin}]"
+  if {![dict exists $before $name] || [dict get $before $name] ne [$master getName]} {
     incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![$master isBlock] && [dict exists $marker_bins $key]} {
+    dpl::set_padding_inst $inst 1 1
+    lappend spread $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -142,7 +167,10 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "eco: $changed cells new or resized"
+foreach inst $spread {
+  dpl::set_padding_inst $inst 0 0
+}
+puts "eco: $changed cells new or resized, [llength $spread] cells of the marker region spread"
 
 # ============================================================================
 # Reroute of the touched nets
