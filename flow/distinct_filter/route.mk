@@ -5,11 +5,11 @@
 # Read by the route stage alone, so that a change here reruns detailed
 # routing and what follows, and not the clock tree or global routing.
 #
-# spread.tcl pads and legalizes again the cells of 5 um bins that the clock
-# tree stage's hold buffers packed over 90% of their free area, and routes
-# their nets again globally, ahead of detailed routing. Where markers stay,
-# detailed routing stops at its 20th iteration and the ECO stage reroutes
-# their nets: the second layout held 26 markers from its 22nd iteration
-# on, at some five minutes an iteration.
-export PRE_DETAIL_ROUTE_TCL         = $(LEVEL_DIR)/spread.tcl
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing stops after its fifth iteration (0 to 4), and the ECO
+# stage spreads the cells round the markers that are left and routes their
+# nets again. On the second layout's global route the stock 64 iterations
+# kept 275 markers after the fifth, all in one spot of the east block, and
+# from then on each iteration took 5 to 14 minutes for a few markers less;
+# the route had not ended after four hours. Spreading the densest bins
+# before routing (tried as PRE_DETAIL_ROUTE_TCL) left 1,598 after the fifth.
+export DETAILED_ROUTE_END_ITERATION = 5
