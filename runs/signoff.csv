@@ -2,18 +2,18 @@ name,figure,value
 fingerprint_bank,bench_rows_per_cycle,3.28
 fingerprint_bank,bench_workload_end_ns,3677.4
 fingerprint_bank,bench_workload_start_ns,199.4
-fingerprint_bank,cell_area_um2,4723.51
+fingerprint_bank,cell_area_um2,4728.85
 fingerprint_bank,core_area_um2,8510.52
 fingerprint_bank,die_area_um2,8917.83
 fingerprint_bank,excepted_endpoints,0
 fingerprint_bank,exceptions,4
-fingerprint_bank,hold_slack_ns,0.002499
+fingerprint_bank,hold_slack_ns,0.006101
 fingerprint_bank,period_ns,0.938
-fingerprint_bank,power_mw,14.7251
-fingerprint_bank,setup_slack_ns,-0.001054
+fingerprint_bank,power_mw,14.7275
+fingerprint_bank,setup_slack_ns,0.000314
 fingerprint_bank,synth_cells,25618
 fingerprint_bank,timed_endpoints,27386
-fingerprint_bank,wire_length_um,218302
+fingerprint_bank,wire_length_um,218339
 verify_store,bench_rows_per_cycle,3.28
 verify_store,bench_workload_end_ns,3677.4
 verify_store,bench_workload_start_ns,199.4

@@ -2,7 +2,7 @@
 # eco.tcl : hold and routing ECO on a routed partition
 # ============================================================================
 
-# Repairs setup, where it is missed, and hold on the routed and filled
+# Repairs slew, setup, where it is missed, and hold on the routed and filled
 # database, with the slow and fast corners loaded, so that every buffer it
 # adds is judged against setup too.
 # A first store ECO, run with the fast corner alone, put 360 ps of delay
@@ -20,9 +20,20 @@
 # fill are redone. The database is written before the last extraction,
 # which drops the wires' patches.
 
-# Hold target (ps): the flow's 10 and the 18 ps by which this session reads
-# hold from gated to free flops better than sign-off, with some to spare.
-set hold_margin 30
+# Hold target (ps): the flow's 10, unless the level's own script set one
+# before sourcing this one. With 30 the bank's repair found 7,771 endpoints
+# under target and stopped at the buffer cap (RSZ-0060, 5,889 buffers),
+# where sign-off read +2.5 ps of hold (bank3).
+if {![info exists hold_margin]} {
+  set hold_margin 10
+}
+
+# Setup target (ps), unless the level's own script set one: this session
+# read setup 4.5 ps better than sign-off on the bank (+3.4 against -1.1,
+# run bank3), so repair aims 10 ps above zero.
+if {![info exists setup_margin]} {
+  set setup_margin 10
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -54,7 +65,26 @@ proc slack_summary {} {
     lappend text [format "%s setup %.1f ps, hold %.1f ps" $corner \
       [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
   }
+  lappend text "[sta::max_slew_violation_count] slew misses"
   return [join $text "; "]
+}
+
+# Slew is repaired to this margin (%) below the limits, unless the level's
+# own script set slew_repair to 0: sign-off read 19 scan-enable pins of the
+# store at up to 0.3349 ns against 0.32 (store5), where this session read
+# none over the limit. The worst pin against its limit decides whether the
+# repair runs.
+set slew_margin 20
+if {![info exists slew_repair]} {
+  set slew_repair 1
+}
+proc slew_near_limit {} {
+  if {!$::slew_repair} {
+    return 0
+  }
+  set slack [sta::max_slew_check_slack]
+  set limit [sta::max_slew_check_limit]
+  return [expr {$limit > 0 && $slack < $limit * $::slew_margin / 100.0}]
 }
 puts "eco: before, [slack_summary]"
 
@@ -79,7 +109,10 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "eco: [llength $marker_nets] nets carry routing markers"
 
-set timing_met [expr {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0}]
+set timing_met [expr {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack -max] >= $setup_margin && \
+  ![slew_near_limit]}]
+puts [format "eco: worst slew slack %.1f ps against a limit of %.1f ps" \
+  [sta::max_slew_check_slack] [sta::max_slew_check_limit]]
 if {$timing_met && [llength $marker_nets] == 0} {
   puts "eco: timing met and no marker, database copied unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
@@ -126,8 +159,11 @@ foreach inst [$block getInsts] {
 # The routing layers and adjustments of the flow's global routing.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0 -verbose
+if {$slew_repair} {
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+}
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 
