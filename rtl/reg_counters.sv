@@ -49,7 +49,10 @@ module reg_counters
   // counters enter and leave reset one edge after the rest of the core. No
   // event can be counted in that edge: the input stays closed for the guard
   // cycles after reset, and every increment comes from a register that was
-  // itself in reset.
+  // itself in reset. The process is marked keep: without it, synthesis
+  // merged this register with the verify store's equal reset copy beside
+  // the store, and the reset crossed the die to the counters.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     reset_n <= core_reset_n;
   end
