@@ -23,6 +23,10 @@ store4     verify_store      see below  mutants, ir, slack (-12.8 ps), electrica
 bank1      fingerprint_bank  7e5f023    gatesim, equiv, rtl, structure, power, ir, slack
                                         (-1.1 ps), record
 bank2      fingerprint_bank  see below  slack (-1.1 ps), record
+bank4      fingerprint_bank  1e3b30f    slack (a pending row with nothing under it)
+bank5      fingerprint_bank  1e3b30f    none: SIGNOFF PASS, record written
+store6     verify_store      see below  slack (-43.2 ps), electrical (pending rows with
+                                        nothing under them), record; ir open
 =========  ================  =========  ======================================================
 
 store4 and bank2 ran on the layouts of store3 and bank1, finished again with
@@ -94,6 +98,26 @@ one or two pairs of the core's M5 straps. The macros now carry their own M5
 straps at half the core's pitch, and the drop fell to 0.86% (store3). The
 limit is 0.75%.
 
+2.6 ECO Margins
+---------------
+
+bank3's ECO session, with both corners loaded, read setup +3.4 ps where
+sign-off read -1.1 ps, and left the layout as routed. The bank's ECO now
+repairs slew to 20% under the limits and setup to 10 ps above zero, and
+hold to the flow's 10 ps: at the store's 30 ps the repair found 7,771
+endpoints under target and stopped at the buffer cap (RSZ-0060, 5,889
+buffers). It resized 36 cells and added 44 buffers, routed the bank again
+(4,983 s for the stage) and read setup +4.4 ps; sign-off then read
++0.3 ps and hold +6.1 ps (bank4, and bank5 with --record: SIGNOFF PASS).
+
+store6 ran the same ECO on the store (hold still at 30 ps): its 19
+scan-enable slew misses went, but sign-off read setup -43.2 ps from
+u_lane3.compare_key[60] to a register file's write enable (wen_in), whose
+views are typical only, where the ECO's session read -13.2 ps. The store
+keeps its earlier ECO (zero setup target, no slew repair), and store5
+stands. Runs bank4, bank5 and store6 ran from a second checkout of the
+project with its own build folder, on the bank3 and store5 layouts.
+
 3. What Stays Open
 ==================
 
@@ -105,7 +129,5 @@ limit is 0.75%.
   register file's Liberty power, which gives about 5.9 mW a macro where the
   requirements state 1.5 mW.
 * verify_store mutants 73.3% (22 of 30), against 85%.
-* fingerprint_bank setup -1.1 ps from the row_id[11] port to the row input
-  register (3 endpoints).
 * The record check needs a row in runs/signoff.csv from a run with
   --record.

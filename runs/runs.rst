@@ -31,6 +31,12 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-24  distinct_filter   place (2nd)     -158.4    -1127.1  -0.5    n/r       n/a    n/r        top_closure.rst
 2026-12-24  distinct_filter   clock tree (2)  -6.5      -10.9    +0.9    n/a       n/a    n/r        top_closure.rst
 2026-12-24  distinct_filter   global rt (2)   -62.2     -140.8   -4.2    0         n/a    n/r        top_closure.rst
+2026-12-25  distinct_filter   det. route (B)  n/r       n/r      n/r     0         1,417  n/r        top_closure.rst (stopped)
+2026-12-25  distinct_filter   det. route (C)  -63.0     -11849   -7.1    0         267    n/r        top_closure.rst
+2026-12-25  distinct_filter   signoff top2    -63.0     -11690   -7.1    0         267    8,752      top_closure.rst
+2026-12-25  fingerprint_bank  signoff bank4   +0.3      0        +6.1    0         0      4,729      partition_signoff.rst
+2026-12-25  fingerprint_bank  signoff bank5   +0.3      0        +6.1    0         0      4,729      partition_signoff.rst (PASS, record)
+2026-12-25  verify_store      signoff store6  -43.2     -61.6    +12.1   0         0      1,817      partition_signoff.rst
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

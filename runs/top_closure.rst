@@ -100,34 +100,136 @@ did not see. That report was discarded.
 4. Detailed Route
 =================
 
-Detailed routing of the second layout was started at 17:58 at 12 threads
-(the first layout's took 8,723 s at 8). Its markers by iteration were:
+All three routes below started from the same global route database of the
+second layout, at 12 threads, so that each repeats the one before it up to
+its first change.
+
+Route A, with the stock limit of 64 iterations, started at 17:58 (the first
+layout's took 8,723 s at 8 threads). Its markers by iteration were:
 
 .. code-block:: text
 
    30833 6627 5640 610 275 267 254 225 203 167 145 116 101 77 76 53 52 403 115
    98 57 56 ... 26 26 26 26 (iterations 19 to 25)
 
-Iteration 0 took some 30 minutes and later ones 5 to 10. From iteration 22
-the count stayed at 26: end-of-line keep-out, spacing, cut spacing and one
-short on M2 to M4, all in one spot of the east block, about (362 to 365,
-155 to 163) um, on nets of bank 1's receive FIFO, one of them the clock of
-its entry 2 (clknet_0_g_receive[1].u_receive.u_fifo.g_entry[2].entry_clk), where the clock tree's hold buffers
-(8,484 in that stage) crowd a block 24.7 um wide: shorts and spacing on M2
-to M4. The first layout, with fewer hold buffers there, reached 0 markers
-in its 14th iteration. This run had not ended when this record was
-written, so the ECO stage, the GDS and a sign-off run of the second layout
-are still to come. If it ends, the next run is the finish stage and a
-sign-off run without DRC (top2). A route that keeps markers in that spot
-calls for room in the east block: a wider block, or hold buffers kept out
-of it, before the route is started again.
+Iteration 0 took some 21 minutes, iteration 1 32, and later ones 5 to 10.
+From iteration 22 the count stayed at 26: end-of-line keep-out, spacing,
+cut spacing and one short on M2 to M4, all in one spot of the east block,
+about (362 to 365, 155 to 163) um, on nets of bank 1's receive FIFO, one of
+them the clock of its entry 2
+(clknet_0_g_receive[1].u_receive.u_fifo.g_entry[2].entry_clk). The route
+was lost when that session ended.
 
-5. Not Run
+Route B added a step ahead of detailed routing (PRE_DETAIL_ROUTE_TCL) that
+gave the cells of every 5 um bin over 90% of its free area one site of
+padding on each side, legalized them again in up to three rounds and routed
+their nets again by incremental global routing: 41 such bins (densest
+0.99) became none (densest 0.90), and 8,988 cells moved, at most 22 um.
+Detailed routing got worse:
+
+.. code-block:: text
+
+   42561 12279 11140 2509 1782 1598 1417 (iterations 0 to 6)
+
+Iterations 0 to 6 took 22, 35, 29, 27, 16, 13 and 11 minutes (a partition
+ECO ran beside it at a lower priority), and 1,594 of the 1,598
+markers after iteration 5 lay in x 363 to 374, y 155 to 169 um, now on
+bank 0's receive FIFO: its read multiplexer's select nets (11 pins each),
+the scan links between its entries with their hold buffers, and a 47-pin
+scan-enable net. The route was stopped in iteration 7, after 2 h 37 min, since at
+that pace it would not have ended within the session.
+
+Density alone does not explain the spot. The first layout's routed
+database had 0.95 to 0.98 of the free area used in the same 5 um bins and
+routed clean in 14 iterations; in the second layout 128 of the 624 cells in
+the box (360 to 368, 153 to 166) um were hold buffers, many on scan links
+between flops of different FIFO entries, whose clocks come from different
+clock gates. The spreading step was taken out of the flow.
+
+Route C is Route A stopped after iteration 5 (DETAILED_ROUTE_END_ITERATION
+= 5 runs iterations 0 to 5). It repeated Route A's counts (30833 6627 5640
+610 ... 267) and wrote its database at 03:02, 6,559 s after the stage
+began. All 267 markers lie in x 360 to 370, y 150 to 170 um, on bank 1's
+receive FIFO: 123 end-of-line keep-out, 60 shorts and 4 cut shorts, 30
+spacing, 30 end-of-line spacing and 17 cut spacing, on M2 to M5. The
+stage's report, extracted, each corner in a session of its own:
+
+.. code-block:: text
+
+   summary slow: setup -63.0 ps, tns -11848.9 ps, hold 16.6 ps, hold tns 0.0 ps
+   summary fast: setup 212.4 ps, tns 0.0 ps, hold -7.1 ps, hold tns -25.8 ps
+
+The ECO stage (flow/distinct_filter/eco.tcl) gives the cells of every 5 um
+bin holding a marker, and of its neighbours, one site of padding on each
+side, legalizes them with every other unchanged cell locked, and routes all
+their nets again; tried on the first layout's routed database with Route
+B's marker report, it moved 7,052 cells (HPWL +4%) without a placement
+failure.
+
+The GDS of the sign-off run top2 was made from Route C's database as it
+stood, without the ECO stage: the ORFS finish and GDS steps were called
+directly (``do-finish do-gds``) on its 5_route.odb, since the ECO's
+reroute would not have ended in time for a sign-off run in this session.
+The committed flow puts the ECO stage between the two.
+
+5. Sign-off Run top2
+====================
+
+The whole sign-off run of the second layout ran in the default folder
+(build/signoff/distinct_filter, log kept as build/signoff_runs/top2.log),
+from 03:08 to 03:34, on route C's GDS with the partitions of bank3 and
+store5. Excerpt in runs/top2_excerpt.txt. Against top1, structure,
+crossings and macros now pass; equivalence, bench, coverage, mutants, gate
+simulation, power, rtl, sdc, constrained and exceptions pass as before.
+Routing, which passed in top1, fails on route C's markers; DRC ran to its
+end this time.
+
+========================  ===========================================================
+Check                     top2
+========================  ===========================================================
+routing, drc, lvs         267 routing markers, DRC on M4, M5, V4 and V5, 28 shorts: all
+                          in x 360 to 370, y 150 to 170 um (route C's spot)
+ir                        VDD 2.67%, VSS 3.27% against 2.25, at u_verify (203.8, 92.3)
+slack                     setup -63.0 ps (906 of 25,089 endpoints, from a crossbar queue's
+                          read pointer); hold -7.1 ps fast (7); shift mode hold -56.8 ps
+                          (SS) from scan_in[46] to a crossbar queue entry
+clocks                    port skew 57.8 ps against 46.9 (411 of 924 port registers;
+                          u_spill.spill_data[72] at 660 ps, mean 603); clock pin slew
+                          68.2 ps at u_scan_control.end_request at the typical corner
+electrical                74 slew pins at the slow corner, worst wire3231/A 0.476 ns
+record                    no row for the top in runs/signoff.csv (no --record run)
+levels                    open: the partitions' default runs, on the bank3 and store5
+                          layouts, are OPEN
+========================  ===========================================================
+
+The ECO's session read the same figures before its repair (setup -63.0 ps,
+hold -7.1 ps fast, 74 slew misses), as the trial on the first layout had.
+
+6. For the Next Layout
+======================
+
+Causes read in this run, each for the next top layout, which starts from
+synthesis because of the reset register change (commit f94d64c):
+
+* Route spot: the receive FIFOs of the east block, their read multiplexers
+  and the scan links between entries clocked by different gates, with hold
+  buffers on those links. Scan links that stay within one clock gate's
+  flops, or more room in the east block, are the candidates.
+* IR drop at the store: the top's straps over the verify store (125 mW in
+  its own run) feed its M6 pins from bumps 50 um apart; the drop there is
+  the top's largest.
+* Port skew: the spill output registers arrive 58 ps after the register
+  mean; late_leaves.tcl feeds leaves again only beyond 40 ps at the clock
+  tree stage, with placement parasitics, which read less than the extracted
+  layout.
+* Shift-mode hold at scan_in ports: the flow repairs hold with the flow
+  constraints, whose scan_in budget is not the shift mode's.
+
+7. Not Run
 ==========
 
-* The ECO stage of the top (flow/distinct_filter/eco.tcl) has run only as a
-  trial on the first layout's routed database, which it read as sign-off
-  did (setup -60.7 ps, hold -27.1 ps fast, 436 slew pins). The trial was
-  stopped in its detailed route after 21,569 nets had lost their wires.
-* DRC, flat timing, the IR sum, clock arrival across the levels and the
-  scan shift of the top's chains on the second layout.
+* The ECO stage of the top (flow/distinct_filter/eco.tcl) has not completed
+  on any layout: on the first layout it was stopped in its detailed route
+  after 21,569 nets had lost their wires; on route C it was still in
+  incremental global routing (453 cells new or resized, 2,633 cells of the
+  marker region spread, 3,764 nets rerouted) when this record was written.

@@ -12,17 +12,20 @@ and AHB-Lite registers on a 500 MHz fabric clock.
 
 ![Top level at GDS](runs/top_final.png)
 
-The picture shows the top level at GDS: the west block (input, hash,
-crossbar, skid queues, registers), the four banks and the verify store in the
-middle, and the east block (merge and spill output).
+The picture shows the top level's second layout at GDS (cells of route C,
+sign-off run top2): the west block (input, hash, crossbar, skid queues,
+registers), the four banks and the verify store in the middle, and the east
+block (receive FIFOs, merge and spill output).
 
-**The design is not signed off.** Both partitions have been taken to GDS
-and through whole `signoff run`s (bank3, store5), which are open only on the
-items listed in `signoff/pending`. The top level was taken to GDS once
-(runs/top_signoff.rst) and is now being laid out a second time with the
-fixes that its first sign-off run called for (runs/top_closure.rst): the
-picture above is still the first layout. The open items are listed in
-`signoff/pending` and below.
+**The design is not signed off.** fingerprint_bank signs off (run bank5,
+SIGNOFF PASS). verify_store is open only on the items listed in
+`signoff/pending` (store5). The top level's second layout went to GDS and
+through a whole `signoff run` (top2), which fails routing, DRC and LVS in
+one spot of the east block, IR drop, slack, port skew and slew; its ECO
+stage has not yet run on it (runs/top_closure.rst). The top's layouts were
+made before the last RTL change (the counters' reset register, commit
+f94d64c) and before the bank's new ECO, so the next top layout starts from
+synthesis. RTL freeze is not declared.
 
 ## Targets and measured results
 
@@ -34,15 +37,15 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | second layout: -158.4 ps at placement (unsized counter carry chain), -6.5 ps after the clock tree (hold +11.4 slow, +0.9 fast) | top place, cts (flow reports, runs/top_closure.rst) |
 | Placed timing, fingerprint_bank | WNS >= -47 ps | -17.4 ps at placement, -2.5 ps after the clock tree | bank place, cts |
 | Placed timing, verify_store | WNS >= -47 ps | -7.2 ps after the clock tree | store cts |
-| fingerprint_bank sign-off, setup / hold | >= 0 | -1.1 ps (3 port endpoints) / +2.5 ps | bank2, bank3 |
-| fingerprint_bank sign-off, other checks | pass | every other check passes (IR, DRC, LVS, routing, equivalence, gatesim, crossings); record written | bank3 |
+| fingerprint_bank sign-off, setup / hold | >= 0 | +0.3 ps / +6.1 ps after the ECO with slew repair and a 10 ps setup target (bank3 before: -1.1 ps / +2.5 ps) | bank5 (commit 1e3b30f flow) |
+| fingerprint_bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed; record written | bank5 |
 | verify_store sign-off, setup / hold | >= 0 | -12.8 ps (2 endpoints) / +12.2 ps | store4, store5 |
 | verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store5 |
-| verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins | store5 |
+| verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins (store5); met in store6, whose ECO then missed setup by 43.2 ps, so store5 stands | store5, store6 |
 | Top level, global route | 0 overflow | second layout: 0 overflow in 187 s; setup -62.2 ps (ten endpoints), hold -4.2 ps fast | top grt (flow report, runs/top_closure.rst) |
-| Top level, detailed route | 0 markers | first layout: 0 markers after 8,723 s; second layout: not ended, 26 markers from iteration 22 to 25 at 12 threads, in one spot of the east block (runs/top_closure.rst) | top route (flow) |
-| Top level, final layout, slow setup / fast hold | >= 0 | -60.7 ps (skid queue writes) / -27.1 ps (east block), extracted, no ECO | top final (flow report) |
-| Top level, whole sign-off run | pass | fails structure, crossings, macros, electrical, slack, ir, lvs and clocks; DRC not ended (runs/top_signoff.rst) | top1 |
+| Top level, detailed route | 0 markers | first layout: 0 markers after 8,723 s; second layout, route C (stopped after iteration 5, as the flow now does): 267 markers, all in x 360 to 370, y 150 to 170 um (bank 1's receive FIFO), 6,559 s at 12 threads; routes A and B in runs/top_closure.rst | top route C (flow) |
+| Top level, final layout, slow setup / fast hold | >= 0 | second layout: -63.0 ps (906 endpoints, crossbar queue reads) / -7.1 ps (7 endpoints); shift-mode hold -56.8 ps from scan_in[46]; no ECO | top2 |
+| Top level, whole sign-off run | pass | second layout: 21 checks pass (structure, crossings, macros, equivalence, bench, coverage, mutants, gatesim, power and others); fails routing, DRC and LVS (267 markers, 28 shorts, one spot), IR (VDD 2.67%, VSS 3.27% against 2.25), slack, clocks (port skew 57.8 ps against 46.9; clock slew 68.2 ps at one pin), electrical (74 slew pins, worst 0.476 ns), record; levels open. First layout: runs/top_signoff.rst | top2 (build/signoff/distinct_filter) |
 | Sustained rows per cycle, 1,024 random keys | >= 3.0 | 3.28 at depth 8, 3.280 at depth 24 | bench4; `make sustained` |
 | Verify round trip | <= 8 cycles | 5 cycles at each of u_bank0..u_bank3 | `make round-trip` |
 | Bench runs | 12 of 12 | 12 of 12 pass | bench4 |
@@ -65,19 +68,21 @@ Murphi models of the bank protocol and pipeline (`make model`); the full RTL
 at REPLAY_DEPTH 8, with the top's placed timing inside 5% of the period; the
 testbench (12 of 12 runs), reference model, coverage and top-level mutants,
 now in CI; both partitions through detailed routing, ECO, GDS and views, with
-whole sign-off runs; the top through global routing on the final views; the
-project's own target checks.
+whole sign-off runs, the bank signed off (bank5); the top's second layout
+through GDS and a whole sign-off run (top2); the project's own target checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top level: the second layout (fixes in runs/top_closure.rst) did not
-  finish detailed routing (26 markers left in one spot of the east block); its ECO stage (`make top-eco`), GDS and whole sign-off
-  run are still to run. Until then the first layout's record stands
-  (top-signoff-top1). Flat timing, the IR sum and clock arrival across the
-  levels have run only on the first layout or not at all. RTL freeze is not
-  declared.
-- fingerprint_bank setup -1.1 ps and verify_store setup -12.8 ps at the slow
-  corner; verify_store slew on scan-enable pins and IR drop 0.863%.
+- Top level, second layout (run top2): routing, DRC and LVS fail in one
+  spot of the east block beside bank 1's receive FIFO (267 markers, 28
+  shorts); IR drop 2.67% / 3.27% at the verify store against 2.25%; setup
+  -63.0 ps, hold -7.1 ps fast and -56.8 ps in shift mode; port skew 57.8 ps
+  against 46.9; 74 slew pins. The ECO stage has not completed on it. The
+  likely fixes for the next layout are in runs/top_closure.rst (room or
+  shorter scan links in the east block, top straps over the store, port
+  register leaves in the tree). RTL freeze is not declared.
+- verify_store setup -12.8 ps at the slow corner, slew on 19 scan-enable
+  pins, and IR drop 0.863% (store5).
 - verify_store-level mutants pass only with the store-level extra bench,
   which the sign-off command does not count at a release; mutants 1 and 15
   survive it.
