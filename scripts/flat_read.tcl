@@ -64,6 +64,10 @@ link_design distinct_filter
 # signoff's extraction of each level, named by the corner's Liberty (SS or
 # WC, FF or BC), else the flow's final one. A level's file is read once for
 # each of its instances.
+# Drivers left without parasitics that the check allows: ports and tie
+# cells, of which the levels have a few hundred.
+set ::flat_unannotated_limit 1000
+
 proc parasitics_of {level corner} {
   set names [dict get {slow {slow SS WC} fast {fast FF BC}} $corner]
   set candidates [lmap name $names {string cat build/signoff/$level/parasitics/ $name .spef}]
@@ -92,6 +96,21 @@ if {$::routed} {
       }
     }
   }
+  # A driver that no SPEF annotates times as a bare pin load, which reads
+  # clock trees and buses far too fast, so the check stops unless nearly
+  # every driver is annotated. On the second top layout's sign-off SPEFs
+  # this session found 169,510 drivers without parasitics, and the figures
+  # it printed were not the layout's.
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "flat: no parasitic annotation report"
+  }
+  if {$unannotated > $::flat_unannotated_limit} {
+    error "flat: $unannotated drivers have no parasitics (at most $::flat_unannotated_limit)"
+  }
+  puts "flat: $unannotated drivers without parasitics"
   set ::clock_tree_built 1
   set ::flat_label "final netlists with extracted parasitics, propagated clocks"
 } else {
