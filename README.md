@@ -52,7 +52,9 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | Coverage, lines / branches | >= 90% | 100% / 100% | tb_top_bytes |
 | Mutants, top level (all / control) | 85% / 70% | 93.3% / 100% | tb_top_bytes |
 | Mutants, verify_store level | 85% | 93.3% / 100% control with the store-level bench (extra bench, which does not count at a release) | store_tb_mut, store5 |
-| Scan shift, partitions | every chain flushed | 10 chains (bank), 3 chains (store), all flushed | `scripts/scan_shift.sh` |
+| Scan shift, every level | every chain flushed | 10 chains (bank), 3 chains (store), and the top's 56 chains on top2's final netlist with the partitions': 40,875 of 40,875 scan flops flushed, longest chain 990 flops | `make check-scan` after top2 |
+| IR drop summed over the levels | <= 3% | top 3.271% + bank 0.503% = 3.774%; + store 0.863% = 4.134% | `make check-ir` after top2 |
+| Flat timing and clock arrival across the levels | >= 0; buses within the plan; 30 ps across each bus | not measured: the flat session left 169,510 drivers without parasitics, so its figures do not stand; the check now stops on that | `make check-flat-timing`, `make check-clock-levels` after top2 |
 | SLVT share | <= 32% | 0% (LVT only) | `make check-slvt` |
 | M7 reservation | one third free | 2,054 of 6,150 tracks (33.4%) | `make check-m7` |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% at placement | `make check-floorplan` |
