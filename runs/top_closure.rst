@@ -205,6 +205,41 @@ levels                    open: the partitions' default runs, on the bank3 and s
 The ECO's session read the same figures before its repair (setup -63.0 ps,
 hold -7.1 ps fast, 74 slew misses), as the trial on the first layout had.
 
+5.1 Flat Timing and Clock Arrival
+---------------------------------
+
+The first flat session on top2 read each level's sign-off SPEF with
+read_spef -corner (and -path for the partition copies). This sta keeps one
+set of parasitics for each corner and replaced it with each file read, so
+only the last level kept its parasitics: 169,510 drivers had none, and the
+figures printed then (and on the first layout) were read on bare pin
+loads. flat_read.tcl now reads each level's file once for all corners,
+after checking that the corners' files are the same, and stops when a
+driver of a loaded net has no parasitics (it stopped on the first input;
+the 3,370 drivers left without are the clock tree's load cells and unread
+inputs, which drive no load).
+
+With the partitions of top2 (bank3 and store5 layouts, from a folder that
+links their sign-off folders) the checks read:
+
+.. code-block:: text
+
+   func   slow   setup        -113.2     -12167.8  u_bank3/row_fifo_push$_SDFF_PN0_/D
+   func   fast   hold           -5.7        -56.2  g_receive[3].u_receive.arrival_record[115]$_DFF_P_/D
+   shift  fast   hold           -5.4         -7.1  u_crossbar.g_bank[2].u_queue.ready_registered$_SDFF_PN0_/D
+   row      u_bank1     758.3 (754.6-768.0)    582.2 (572.1-787.0)   -176.1      195.8  FAIL
+   level            registers  stopped     mean      min      max
+   distinct_filter      11947        0    639.5     92.7    808.6
+   u_bank0               6671        0    710.7    638.8    737.9
+   u_bank1               6671        0    756.0    684.2    783.3
+
+The banks' registers arrive 30 to 120 ps after the top's mean at the slow
+corner, where the tree was built to put them at it: the top's feeds to the
+partition pins count on the insertion that the views give (224.8 ps for
+the bank), and the pins themselves came 36 to 72 ps late in the route
+stage's report. Sign-off, which reads the partitions by their views, did not
+see the row bus's -113.2 ps.
+
 6. For the Next Layout
 ======================
 
@@ -224,6 +259,9 @@ synthesis because of the reset register change (commit f94d64c):
   layout.
 * Shift-mode hold at scan_in ports: the flow repairs hold with the flow
   constraints, whose scan_in budget is not the shift mode's.
+* Partition clock pins: the feeds should aim the partitions' registers, not
+  their pins, at the top's register mean, using the flat arrival of section
+  5.1 rather than the views' insertion alone.
 
 7. Not Run
 ==========

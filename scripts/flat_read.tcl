@@ -64,9 +64,8 @@ link_design distinct_filter
 # signoff's extraction of each level, named by the corner's Liberty (SS or
 # WC, FF or BC), else the flow's final one. A level's file is read once for
 # each of its instances.
-# Drivers left without parasitics that the check allows: ports and tie
-# cells, of which the levels have a few hundred.
-set ::flat_unannotated_limit 1000
+# Drivers of loaded nets left without parasitics that the check allows.
+if {![info exists ::flat_unannotated_limit]} { set ::flat_unannotated_limit 10 }
 
 proc parasitics_of {level corner} {
   set names [dict get {slow {slow SS WC} fast {fast FF BC}} $corner]
@@ -81,18 +80,30 @@ proc parasitics_of {level corner} {
 }
 
 if {$::routed} {
+  # This sta keeps one set of parasitics for each corner, and read_spef
+  # -corner replaced it with every file read: only the last level read kept
+  # its parasitics. Each level's file is therefore read once for all
+  # corners, which needs the corners' files to be the same (ASAP7 has one
+  # set of extraction rules, and sign-off writes it for each corner).
   dict for {level copies} $instances {
+    set spefs {}
     foreach corner [dict keys $corners] {
       set spef [parasitics_of $level $corner]
       if {$spef eq ""} {
         error "flat: $level is routed but has no parasitics for $corner"
       }
-      foreach copy $copies {
-        if {$copy eq ""} {
-          read_spef -corner $corner $spef
-        } else {
-          read_spef -corner $corner -path $copy $spef
-        }
+      lappend spefs $spef
+    }
+    foreach other [lrange $spefs 1 end] {
+      if {[catch {exec cmp -s [lindex $spefs 0] $other}]} {
+        error "flat: $level's parasitics differ between corners ([lindex $spefs 0], $other), which this session cannot read apart"
+      }
+    }
+    foreach copy $copies {
+      if {$copy eq ""} {
+        read_spef [lindex $spefs 0]
+      } else {
+        read_spef -path $copy [lindex $spefs 0]
       }
     }
   }
@@ -101,16 +112,43 @@ if {$::routed} {
   # every driver is annotated. On the second top layout's sign-off SPEFs
   # this session found 169,510 drivers without parasitics, and the figures
   # it printed were not the layout's.
+  # Drivers that drive no load have no wire to annotate: the clock tree's
+  # load cells (clkload*) and unread inputs. They are counted apart.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "flat: no parasitic annotation report"
   }
-  if {$unannotated > $::flat_unannotated_limit} {
-    error "flat: $unannotated drivers have no parasitics (at most $::flat_unannotated_limit)"
+  set loaded 0
+  set unloaded 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set object [get_pins -quiet $name]
+    if {$object ne ""} {
+      set net [get_nets -quiet -of_objects $object]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "flat: unparsed line of the annotation report: $name"
+    }
+    set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+    if {[llength $loads] > 0} {
+      incr loaded
+    } else {
+      incr unloaded
+    }
   }
-  puts "flat: $unannotated drivers without parasitics"
+  if {$loaded + $unloaded != $unannotated} {
+    error "flat: the annotation report lists [expr {$loaded + $unloaded}] drivers, not $unannotated"
+  }
+  if {$loaded > $::flat_unannotated_limit} {
+    error "flat: $loaded drivers of loaded nets have no parasitics (at most $::flat_unannotated_limit)"
+  }
+  puts "flat: $loaded drivers of loaded nets and $unloaded drivers without loads have no parasitics"
   set ::clock_tree_built 1
   set ::flat_label "final netlists with extracted parasitics, propagated clocks"
 } else {

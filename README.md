@@ -54,7 +54,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | Mutants, verify_store level | 85% | 93.3% / 100% control with the store-level bench (extra bench, which does not count at a release) | store_tb_mut, store5 |
 | Scan shift, every level | every chain flushed | 10 chains (bank), 3 chains (store), and the top's 56 chains on top2's final netlist with the partitions': 40,875 of 40,875 scan flops flushed, longest chain 990 flops | `make check-scan` after top2 |
 | IR drop summed over the levels | <= 3% | top 3.271% + bank 0.503% = 3.774%; + store 0.863% = 4.134% | `make check-ir` after top2 |
-| Flat timing and clock arrival across the levels | >= 0; buses within the plan; 30 ps across each bus | not measured: the flat session left 169,510 drivers without parasitics, so its figures do not stand; the check now stops on that | `make check-flat-timing`, `make check-clock-levels` after top2 |
+| Flat timing and clock arrival across the levels | >= 0; buses within the plan; 30 ps across each bus | top2 with the bank3 and store5 layouts: func setup -113.2 ps (into u_bank3's row FIFO push), hold -5.7 ps fast; shift hold -5.4 ps; 7 bus misses; 17 (slow) and 14 (fast) bus clock offsets over 30 ps, worst -176.1 ps on bank 1's row bus | `make check-flat-timing`, `make check-clock-levels` (logs build/checks/top2_flat) |
 | SLVT share | <= 32% | 0% (LVT only) | `make check-slvt` |
 | M7 reservation | one third free | 2,054 of 6,150 tracks (33.4%) | `make check-m7` |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% at placement | `make check-floorplan` |
