@@ -236,8 +236,9 @@ links their sign-off folders) the checks read:
 The banks' registers arrive 30 to 120 ps after the top's mean at the slow
 corner, where the tree was built to put them at it: the top's feeds to the
 partition pins count on the insertion that the views give (224.8 ps for
-the bank), and the pins themselves came 36 to 72 ps late in the route
-stage's report. Sign-off, which reads the partitions by their views, did not
+the bank), and in the route stage's report the pins already put the
+registers -12.7 to +71.8 ps off the top's mean (u_verify +75.8 ps); flat,
+the banks' own trees add 30 to 50 ps more than the view's insertion. Sign-off, which reads the partitions by their views, did not
 see the row bus's -113.2 ps.
 
 6. For the Next Layout
