@@ -238,7 +238,10 @@ corner, where the tree was built to put them at it: the top's feeds to the
 partition pins count on the insertion that the views give (224.8 ps for
 the bank), and in the route stage's report the pins already put the
 registers -12.7 to +71.8 ps off the top's mean (u_verify +75.8 ps); flat,
-the banks' own trees add 30 to 50 ps more than the view's insertion. Sign-off, which reads the partitions by their views, did not
+the banks' registers come about 42 ps later again than pin plus the view's
+insertion (756.0 against 714.5 ps at u_bank1, and alike at the others),
+while the top's mean stays (639.5 against 642.7 ps). Sign-off, which reads
+the partitions by their views, did not
 see the row bus's -113.2 ps.
 
 6. For the Next Layout
