@@ -271,7 +271,15 @@ synthesis because of the reset register change (commit f94d64c):
 ==========
 
 * The ECO stage of the top (flow/distinct_filter/eco.tcl) has not completed
-  on any layout: on the first layout it was stopped in its detailed route
-  after 21,569 nets had lost their wires; on route C it was still in
-  incremental global routing (453 cells new or resized, 2,633 cells of the
-  marker region spread, 3,764 nets rerouted) when this record was written.
+  on any layout. On the first layout it was stopped in its detailed route
+  after 21,569 nets had lost their wires. On route C (in a scratch folder,
+  from 03:13) it read the layout as sign-off did (setup -63.0 ps, hold
+  -7.1 ps fast, 74 slew misses), resized or added 453 cells, spread 2,633
+  cells of the marker region (133 marker nets in 18 bins with their
+  neighbours; HPWL +1%, at most 44 um), and took 3,764 nets' wires; its
+  incremental global route took about an hour. Its detailed route then
+  counted 1,009,874 markers 30% through iteration 0, all over the die,
+  with the untouched nets' wires left in place, as the partitions' ECO
+  had met (some 200,000, flow/lib/eco.tcl), and it was stopped at 04:43.
+  The partitions' ECO routes every net again from its global route; at
+  the top that costs a whole detailed route.
