@@ -10,10 +10,13 @@
 # each corner. When timing and the design rules are met and detailed routing
 # left no marker, the database is copied on unchanged. Otherwise fillers
 # come out, slew, setup and hold are repaired, the new and resized cells are
-# legalized with every other cell locked, and only the nets whose pins
-# changed or moved lose their wires and are routed again: a whole detailed
-# route of the top takes some 145 minutes at 8 threads. The database is
-# written before the last extraction, which drops the wires' patches.
+# legalized with every other cell locked, and every signal net is routed
+# again from its global route, as the partitions' ECO does: with only the
+# touched nets rerouted and the other wires kept, the detailed router
+# counted 1,009,874 markers 30% through its first pass on the second top
+# layout (runs/top_closure.rst), so the reroute costs a whole detailed
+# route, stopped after the flow's iteration count. The database is written
+# before the last extraction, which drops the wires' patches.
 
 # Targets (ps). On the first top layout this session read setup -60.7 ps
 # and hold -27.1 ps, as sign-off did, so small margins serve: they cover
@@ -190,8 +193,14 @@ foreach net [concat [$block getNets] $marker_nets] {
   }
   lappend rerouted $name
 }
-puts "eco: [llength [lsort -unique $rerouted]] nets lose their wires"
+puts "eco: [llength [lsort -unique $rerouted]] nets with new pins or markers"
 global_route -end_incremental -allow_congestion
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: every signal net loses its wires"
 
 set route_args {}
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
