@@ -115,7 +115,10 @@ scan-enable slew misses went, but sign-off read setup -43.2 ps from
 u_lane3.compare_key[60] to a register file's write enable (wen_in), whose
 views are typical only, where the ECO's session read -13.2 ps. The store
 keeps its earlier ECO (zero setup target, no slew repair), and store5
-stands. Runs bank4, bank5 and store6 ran from a second checkout of the
+stands: the store's ECO stage run again with the committed flow (make
+verify-views, 1,989 s) repeated store4's routing counts and figures (setup
+-6.8 ps, hold +8.4 ps fast in its session) and wrote views byte for byte
+the same as before. Runs bank4, bank5 and store6 ran from a second checkout of the
 project with its own build folder, on the bank3 and store5 layouts.
 
 3. What Stays Open
