@@ -21,8 +21,10 @@ block (receive FIFOs, merge and spill output).
 SIGNOFF PASS). verify_store is open only on the items listed in
 `signoff/pending` (store5). The top level's second layout went to GDS and
 through a whole `signoff run` (top2), which fails routing, DRC and LVS in
-one spot of the east block, IR drop, slack, port skew and slew; its ECO
-stage has not yet run on it (runs/top_closure.rst). The top's layouts were
+one spot of the east block, IR drop, slack, port skew and slew. Its ECO
+stage was tried on it and stopped: with the untouched wires kept, detailed
+routing counted a million markers; the ECO now reroutes every net, which
+has not yet run at the top (runs/top_closure.rst). The top's layouts were
 made before the last RTL change (the counters' reset register, commit
 f94d64c) and before the bank's new ECO, so the next top layout starts from
 synthesis. RTL freeze is not declared.
@@ -79,7 +81,9 @@ Open, each with its figure in `signoff/pending`:
   spot of the east block beside bank 1's receive FIFO (267 markers, 28
   shorts); IR drop 2.67% / 3.27% at the verify store against 2.25%; setup
   -63.0 ps, hold -7.1 ps fast and -56.8 ps in shift mode; port skew 57.8 ps
-  against 46.9; 74 slew pins. The ECO stage has not completed on it. The
+  against 46.9; 74 slew pins; flat timing -113.2 ps on bank 3's row bus and
+  bank clock offsets up to 176 ps across the buses. The ECO stage has not
+  completed on it. The
   likely fixes for the next layout are in runs/top_closure.rst (room or
   shorter scan links in the east block, top straps over the store, port
   register leaves in the tree). RTL freeze is not declared.
