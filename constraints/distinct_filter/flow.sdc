@@ -8,3 +8,15 @@ source constraints/distinct_filter/func.sdc
 # chains get their hold repair at the functional clock.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# Functional mode has no hold check from the scan inputs, and shift mode
+# times them at the mean register arrival with no minimum delay
+# (shift.sdc). The flow times them as shift mode does, so that hold repair
+# sees them: the second top layout missed shift hold by 56.8 ps from a
+# scan input that no repair had looked at.
+unset_path_exceptions -hold -from [get_ports scan_in*]
+set flow_hclk_scan_bit [expr {[llength [get_ports scan_in*]] - 1}]
+for {set bit 0} {$bit < $flow_hclk_scan_bit} {incr bit} {
+  set_input_delay {*}$core_outside -min 0 [get_ports "scan_in\[$bit\]"]
+}
+set_input_delay {*}$hclk_outside -min 0 [get_ports "scan_in\[$flow_hclk_scan_bit\]"]

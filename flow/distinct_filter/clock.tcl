@@ -77,7 +77,16 @@ estimate_parasitics -placement
 # Partition insertion delays
 # ============================================================================
 # write_timing_model states the earliest and latest register clock arrival
-# behind the clock pin. Their middle is taken as the partition's insertion.
+# behind the clock pin. Their middle is taken as the partition's insertion,
+# and flat_extra is added to it. Flat timing of the second layout (the
+# clock levels check on top2, slow corner, extracted parasitics at both
+# levels) put every bank's registers 41.6 ps later than the top's pin
+# arrival plus the view's middle (266.4 ps behind the pin against 224.8),
+# and the verify store's 30.6 ps later (244.8 against 214.2): the views'
+# arcs are single values, taken from an ideal edge at the pin, and most of
+# a partition's registers lie nearer its latest than its earliest.
+array set ::flat_extra {fingerprint_bank 41.6 verify_store 30.6}
+
 proc insertion_delay {master} {
   foreach lib $::env(SLOW_LIB_FILES) {
     if {[file tail $lib] ne "${master}_slow.lib"} {
@@ -89,7 +98,7 @@ proc insertion_delay {master} {
     set pattern {timing_type : %s;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)}
     regexp [format $pattern min_clock_tree_path] $text -> earliest
     regexp [format $pattern max_clock_tree_path] $text -> latest
-    return [expr {($earliest + $latest) / 2.0}]
+    return [expr {($earliest + $latest) / 2.0 + $::flat_extra($master)}]
   }
   error "clock: no slow Liberty view of $master"
 }
@@ -342,10 +351,83 @@ report_checks -path_delay max -to [get_pins -of_objects [get_cells -filter "ref_
 # ============================================================================
 # The top's chains were stitched by place, and a shift step between two
 # leaves breaks its hold check by their skew. Each top chain is ordered
-# again leaf by leaf, latest leaf first (the partitions' procedures in
-# flow/lib/scan_order.tcl). The partitions' own chains pass through the top
-# unchanged.
+# again leaf by leaf (the partitions' procedures in flow/lib/scan_order.tcl
+# for the ports and the stitching). The partitions' own chains pass through
+# the top unchanged.
+#
+# The partitions take their leaves latest first. At the top that order
+# jumped across each chain's region from leaf to leaf: in the second
+# layout the top's scan links grew from 26.7 mm after placement to 127.6 mm
+# after the new order, and the one spot that detailed routing could not
+# clear lay on those links in the east block's receive FIFOs. Here the next
+# leaf is the one nearest the end of the last, and a leaf that would be
+# clocked later than the one before costs hold_weight um a ps beyond
+# hold_free, the skew that a shift step holds without a buffer, so a near
+# and earlier leaf wins over a near and later one.
 source flow/lib/scan_order.tcl
+
+set ::scan_hold_weight 0.5
+set ::scan_hold_free   10.0
+
+proc leaf_arrival {members} {
+  set sum 0.0
+  foreach flop $members {
+    set sum [expr {$sum + [flop_clock_arrival $flop]}]
+  }
+  return [expr {$sum / [llength $members]}]
+}
+
+proc order_chain_by_place {flops start end} {
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set first [nearest_leaf $leaves $start ""]
+  set last  [nearest_leaf $leaves $end $first]
+  set arrival [dict create]
+  dict for {leaf members} $leaves {
+    dict set arrival $leaf [leaf_arrival $members]
+  }
+
+  set order [walk_flops [dict get $leaves $first] {*}$start]
+  set current $first
+  set remaining [dict remove $leaves $first $last]
+  while {[dict size $remaining] > 0} {
+    lassign [[lindex $order end] getLocation] x y
+    set best ""
+    set best_cost 1e30
+    dict for {leaf members} $remaining {
+      set distance 1e30
+      foreach flop $members {
+        lassign [$flop getLocation] fx fy
+        set distance [expr {min($distance, abs($fx - $x) + abs($fy - $y))}]
+      }
+      set later [expr {[dict get $arrival $leaf] - [dict get $arrival $current] - $::scan_hold_free}]
+      set cost [expr {[ord::dbu_to_microns $distance] + $::scan_hold_weight * max(0.0, $later)}]
+      if {$cost < $best_cost} {
+        set best $leaf
+        set best_cost $cost
+      }
+    }
+    lappend order {*}[walk_flops [dict get $remaining $best] $x $y]
+    set current $best
+    set remaining [dict remove $remaining $best]
+  }
+  if {$last ne ""} {
+    lappend order {*}[lreverse [walk_flops [dict get $leaves $last] {*}$end]]
+  }
+  return $order
+}
+
+proc scan_link_length {flops} {
+  set length 0
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    incr length [expr {abs($ax - $bx) + abs($ay - $by)}]
+  }
+  return [ord::dbu_to_microns $length]
+}
 
 # Placement repair may have buffered a scan link, so a chain is followed
 # through buffers here. A buffer left without loads by the new order goes.
@@ -430,11 +512,13 @@ if {$traced != $scan_flops} {
   error "clock: the top chains hold $traced of $scan_flops scan flops"
 }
 
+set links_before 0.0
+set links_after  0.0
 for {set chain [expr {$scan_bits - $top_chains}]} {$chain < $scan_bits} {incr chain} {
   set flops [trace_top_chain $block $chain]
   set in_buffer  [scan_port_buffer $block [$block findBTerm "scan_in\[$chain\]"]]
   set out_buffer [scan_port_buffer $block [$block findBTerm "scan_out\[$chain\]"]]
-  set order [order_chain $flops [$in_buffer getLocation] [$out_buffer getLocation]]
+  set order [order_chain_by_place $flops [$in_buffer getLocation] [$out_buffer getLocation]]
   # No chain ends on a synchronizer's first stage. Every first stage is a
   # sync_2ff's stage1; a pattern that also asked for 'sync' in the name let
   # chain 55 end on u_reset_control.u_core_to_hclk.stage1 in the first top
@@ -452,8 +536,12 @@ for {set chain [expr {$scan_bits - $top_chains}]} {$chain < $scan_bits} {incr ch
     error "clock: scan chain $chain lost flops in the new order"
   }
 
+  set links_before [expr {$links_before + [scan_link_length $flops]}]
+  set links_after  [expr {$links_after + [scan_link_length $order]}]
   puts "clock: scan chain $chain, [llength $flops] flops ordered by clock leaf"
 }
+puts [format "clock: top scan links %.1f um between flops before the order, %.1f um after" \
+  $links_before $links_after]
 remove_idle_scan_nets $block
 puts "clock: [remove_idle_buffers $block] scan link buffers removed"
 detailed_placement

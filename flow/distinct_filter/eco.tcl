@@ -10,12 +10,14 @@
 # each corner. When timing and the design rules are met and detailed routing
 # left no marker, the database is copied on unchanged. Otherwise fillers
 # come out, slew, setup and hold are repaired, the new and resized cells are
-# legalized with every other cell locked, and every signal net is routed
-# again from its global route, as the partitions' ECO does: with only the
-# touched nets rerouted and the other wires kept, the detailed router
-# counted 1,009,874 markers 30% through its first pass on the second top
-# layout (runs/top_closure.rst), so the reroute costs a whole detailed
-# route, stopped after the flow's iteration count. The database is written
+# legalized with every other cell locked. Where markers were left, the
+# cells round them are spread as well and every signal net is routed again
+# from its global route, as the partitions' ECO does: with only the touched
+# nets rerouted and the other wires kept after such a spread, the detailed
+# router counted 1,009,874 markers 30% through its first pass on the second
+# top layout (runs/top_closure.rst), so that reroute costs a whole detailed
+# route, stopped after the flow's iteration count. Without markers only the
+# nets whose pins changed are routed again. The database is written
 # before the last extraction, which drops the wires' patches.
 
 # Targets (ps). On the first top layout this session read setup -60.7 ps
@@ -195,12 +197,19 @@ foreach net [concat [$block getNets] $marker_nets] {
 }
 puts "eco: [llength [lsort -unique $rerouted]] nets with new pins or markers"
 global_route -end_incremental -allow_congestion
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Spread cells move under the wires of nets that keep their pins, so then
+# every signal net is routed again. Without markers no cell but the new and
+# resized ones moves, and only the touched nets are routed again.
+if {[llength $spread] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  puts "eco: every signal net loses its wires"
+} else {
+  puts "eco: no cell spread, the other nets keep their wires"
 }
-puts "eco: every signal net loses its wires"
 
 set route_args {}
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1

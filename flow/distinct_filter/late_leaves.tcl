@@ -16,6 +16,13 @@
 
 set late_limit 40.0
 
+# Registers on the core_clk port paths are held to 5% of the period from
+# the register mean at every corner (46.9 ps). In the second layout the
+# spill output registers came 57.8 ps after it, on leaves that this script
+# had left alone at 40 ps with placement parasitics. A leaf that clocks a
+# port register is fed again, or delayed, beyond port_limit instead.
+set port_limit 15.0
+
 proc free_tree {root_net} {
   set nets {}
   set pending {}
@@ -73,6 +80,31 @@ proc location_of {inst} {
 
 set root_net [[$block findBTerm core_clk] getNet]
 set target [register_mean]
+
+set port_flops [dict create]
+set port_inputs  [get_ports {s_axis_t* m_axis_tready spill_ready}]
+set port_outputs [get_ports {s_axis_tready m_axis_t* spill_data* spill_valid}]
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+                    [get_fanin -to $port_outputs -startpoints_only -flat]] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match SDFH* [get_property $cell ref_name]]} {
+    dict set port_flops [get_full_name $cell] 1
+  }
+}
+puts "clock: [dict size $port_flops] registers on core_clk port paths"
+if {[dict size $port_flops] == 0} {
+  error "clock: no registers found on the core_clk port paths"
+}
+
+# Sourced inside a procedure, so the limits and the set are passed in.
+proc leaf_limit {pins port_flops port_limit late_limit} {
+  foreach pin $pins {
+    if {[dict exists $port_flops [get_full_name [get_cells -of_objects [get_pins $pin]]]]} {
+      return $port_limit
+    }
+  }
+  return $late_limit
+}
 set refed 0
 set delayed 0
 set leaves {}
@@ -89,8 +121,10 @@ foreach leaf $leaves {
   lassign [location_of $inst] leaf_x leaf_y
   set load_pin [$inst getName]/A
 
+  set limit [leaf_limit $pins $port_flops $port_limit $late_limit]
+
   # early leaves take delay buffers alone
-  if {$target - $sinks > $late_limit} {
+  if {$target - $sinks > $limit} {
     set delays 0
     set early [expr {$target - $sinks}]
     while {$early > $tolerance && $delays < 10} {
@@ -105,7 +139,7 @@ foreach leaf $leaves {
     incr delayed
     continue
   }
-  if {$sinks - $target <= $late_limit} {
+  if {$sinks - $target <= $limit} {
     continue
   }
   set input_arrival [pin_arrival [$inst getName]/A]

@@ -5,8 +5,12 @@
 # ============================================================================
 # Repair (ps)
 # ============================================================================
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# The second layout lost setup and hold from global to detailed routing:
+# the worst setup slack stayed near -63 ps but its total went from -141 to
+# -11,849 ps, and fast-corner hold went from -4.2 to -7.1 ps. Repair keeps
+# 30 ps of setup and 20 ps of hold in hand for that.
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 30
 export TNS_END_PERCENT        = 100
 
 # The flow's slew estimates ran under the extracted ones: its last report

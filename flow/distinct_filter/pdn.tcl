@@ -112,9 +112,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # the rows' halo, so that the straps reach past the rail of the first row
 # beside a partition: with equal halos that rail took no via and was fed
 # along its own length (41% of drop in the first whole sign-off run).
+set store $::top_setup(store)
 set partitions {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] == "BLOCK"} {
+  if {[[$inst getMaster] getType] == "BLOCK" && [$inst getName] ne $store} {
     lappend partitions [$inst getName]
   }
 }
@@ -122,3 +123,21 @@ foreach inst [$block getInsts] {
 define_pdn_grid -name partitions -voltage_domains CORE -macro -instances $partitions \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# The verify store's grid takes three pairs of M7 straps in each window
+# (setup.tcl) in place of the top grid's one, whose straps end at its halo.
+# A macro grid counts a strap's offset from the instance's west edge to
+# the strap's centre. The edges in setup.tcl put the first and last pairs'
+# inner straps where the top grid's own lie.
+set store_west [ord::dbu_to_microns [[[$block findInst $store] getBBox] xMin]]
+define_pdn_grid -name store -voltage_domains CORE -macro -instances [list $store] \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid store -layers {M6 M7} -cut_pitch {0.078 0.078}
+foreach pair $::top_setup(store_m7_pairs) {
+  lassign $pair first edge spacing
+  set centre [expr {[ord::dbu_to_microns $window_low] + $edge + $m7_width / 2.0}]
+  set offset [expr {fmod(fmod($centre - $store_west, $period) + $period, $period)}]
+  add_pdn_stripe -grid store -layer M7 -width $m7_width -spacing $spacing -pitch $period \
+    -offset $offset -starts_with $first
+}
+add_pdn_connect -grid store -layers {M7 M8}

@@ -48,11 +48,29 @@ set ::top_setup(ring_bundle_tracks)  64
 # ============================================================================
 # Supply straps (um)
 # ============================================================================
+# The verify store draws 125 mW of the top's 202 mW (second layout's power
+# run) on a sixth of the outline. With 1.6 um straps on M8 and M9 and one
+# pair of M7 straps a window, the drop at the store read 2.67% (VDD) and
+# 3.27% (VSS) against the top's 2.25%. The same power on the floorplan's
+# grid (the sign-off's drop script on that database) read 2.67% and 3.27%
+# again; with 1.9 um straps on M8 and M9 and three M7 pairs a window over
+# the store (store_m7_pairs), 2.22% and 1.67% with the M7 pairs alone, and
+# 2.18% and 1.93% with the wider straps and two pairs.
 set ::top_setup(m7_strap_width)  0.544
-set ::top_setup(m8_strap_width)  1.6
+set ::top_setup(m8_strap_width)  1.9
 set ::top_setup(m8_strap_pitch)  5.0
-set ::top_setup(m9_strap_width)  1.6
+set ::top_setup(m9_strap_width)  1.9
 set ::top_setup(m9_strap_pitch)  5.0
+
+# M7 straps over the verify store, in each window: the first rail, the left
+# edge of its strap from the window's west edge, and the spacing to the
+# other rail's strap (um). The first and last pairs take in the top grid's
+# own straps, which end at the store's halo.
+set ::top_setup(store_m7_pairs) {
+  {GROUND 0.960 0.960}
+  {POWER  3.500 0.256}
+  {GROUND 5.216 0.960}
+}
 
 # ============================================================================
 # Bump pads (um)
