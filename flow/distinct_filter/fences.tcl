@@ -122,6 +122,64 @@ dict for {name insts} $members {
 }
 
 # ============================================================================
+# Buffers whose loads lie in more than one block
+# ============================================================================
+# Synthesis leaves buffer chains on wide nets, and a buffer whose loads lie
+# in two blocks takes the block that the membership search reached first.
+# In the third layout a core reset buffer so marked east drove the register
+# block's flops in the west, and the reset went from the west block to the
+# east and back (-255 ps after the clock tree, which repair did not
+# rebuild). Each such buffer or inverter gets a copy for every other block
+# among its loads, driven from the same net, and that block's loads move to
+# the copy. The list is taken once, so that a buffer ahead of a split one
+# sees the copies among its loads when its own turn comes.
+proc cell_block {inst} {
+  set property [odb::dbStringProperty_find $inst top_block]
+  return [expr {$property eq "NULL" ? "" : [$property getValue]}]
+}
+set split 0
+set copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|INV)} [$master getName]] || [cell_block $inst] eq ""} {
+    continue
+  }
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    continue
+  }
+  set own [cell_block $inst]
+  set loads [dict create]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load_block [cell_block [$iterm getInst]]
+      if {$load_block ne "" && $load_block ne $own} {
+        dict lappend loads $load_block $iterm
+      }
+    }
+  }
+  if {[dict size $loads] == 0} {
+    continue
+  }
+  incr split
+  dict for {load_block iterms} $loads {
+    set name "[$inst getName]_$load_block"
+    set copy [odb::dbInst_create $block $master $name]
+    odb::dbStringProperty_create $copy top_block $load_block
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr copies
+  }
+}
+puts "fences: $split buffers and inverters with loads in other blocks, $copies copies"
+
+# ============================================================================
 # Channels
 # ============================================================================
 set halo  [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
