@@ -131,53 +131,73 @@ dict for {name insts} $members {
 # east and back (-255 ps after the clock tree, which repair did not
 # rebuild). Each such buffer or inverter gets a copy for every other block
 # among its loads, driven from the same net, and that block's loads move to
-# the copy. The list is taken once, so that a buffer ahead of a split one
-# sees the copies among its loads when its own turn comes.
+# the copy.
 proc cell_block {inst} {
   set property [odb::dbStringProperty_find $inst top_block]
   return [expr {$property eq "NULL" ? "" : [$property getValue]}]
 }
-set split 0
-set copies 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![regexp {^(BUF|INV)} [$master getName]] || [cell_block $inst] eq ""} {
-    continue
-  }
-  set input  [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  if {$input eq "NULL" || $output eq "NULL"} {
-    continue
-  }
-  set own [cell_block $inst]
-  set loads [dict create]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      set load_block [cell_block [$iterm getInst]]
-      if {$load_block ne "" && $load_block ne $own} {
-        dict lappend loads $load_block $iterm
+proc split_block_buffers {block} {
+  set split 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]] || [cell_block $inst] eq ""} {
+      continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    set own [cell_block $inst]
+    set loads [dict create]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load_block [cell_block [$iterm getInst]]
+        if {$load_block ne "" && $load_block ne $own} {
+          dict lappend loads $load_block $iterm
+        }
       }
     }
-  }
-  if {[dict size $loads] == 0} {
-    continue
-  }
-  incr split
-  dict for {load_block iterms} $loads {
-    set name "[$inst getName]_$load_block"
-    set copy [odb::dbInst_create $block $master $name]
-    odb::dbStringProperty_create $copy top_block $load_block
-    set net [odb::dbNet_create $block "${name}_net"]
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
+    if {[dict size $loads] == 0} {
+      continue
     }
-    incr copies
+    incr split
+    dict for {load_block iterms} $loads {
+      set name "[$inst getName]_$load_block"
+      set index 1
+      while {[$block findInst $name] ne "NULL"} {
+        set name "[$inst getName]_${load_block}_$index"
+        incr index
+      }
+      set copy [odb::dbInst_create $block $master $name]
+      odb::dbStringProperty_create $copy top_block $load_block
+      set net [odb::dbNet_create $block "${name}_net"]
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+  }
+  return [list $split $copies]
+}
+
+# A copy made for a buffer further down a chain is a new load of the
+# buffer ahead of it, which may then need a copy of its own, so the passes
+# go on until none splits.
+for {set pass 1} {$pass <= 10} {incr pass} {
+  lassign [split_block_buffers $block] split copies
+  puts "fences: pass $pass, $split buffers and inverters with loads in other blocks, $copies copies"
+  if {$split == 0} {
+    break
   }
 }
-puts "fences: $split buffers and inverters with loads in other blocks, $copies copies"
+if {$split > 0} {
+  error "fences: buffers with loads in other blocks remain after ten passes"
+}
 
 # ============================================================================
 # Channels
