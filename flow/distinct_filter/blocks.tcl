@@ -105,6 +105,48 @@ proc top_block_members {} {
   }
   spread_blocks owner $wave
 
+  # A gate that drives only named cells of one block joins that block. The
+  # search above gives a gate between the blocks to the side that reaches
+  # it first: in the third layout a gate of the core reset and an east
+  # signal, which drives the west block's scan control flop alone, went
+  # east, so the reset ran from the west into the east block and back
+  # (-270.8 ps after global routing).
+  set moved 0
+  foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [$inst isFixed] || [regexp {[.$]} $name] || ![info exists owner($name)]} {
+      continue
+    }
+    set load_blocks {}
+    set named 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        set named 0
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_name [[$load getInst] getName]
+        if {![regexp {[.$]} $load_name] || ![info exists owner($load_name)]} {
+          set named 0
+          break
+        }
+        lappend load_blocks $owner($load_name)
+      }
+    }
+    set load_blocks [lsort -unique $load_blocks]
+    if {$named && [llength $load_blocks] == 1 && [lindex $load_blocks 0] ne $owner($name)} {
+      set owner($name) [lindex $load_blocks 0]
+      incr moved
+    }
+  }
+  puts "blocks: $moved gates join the block of the named cells that they drive"
+
   set areas [dict create west 0.0 east 0.0 ahb 0.0]
   foreach inst [$db_block getInsts] {
     set master [$inst getMaster]

@@ -48,5 +48,61 @@ set_io_pin_constraint -region top:0-$west_edge -pin_names [ports_matching $block
 # that the tree reaches both bank columns and both end blocks alike.
 set middle [expr {$die_width / 2.0}]
 set_io_pin_constraint -region bottom:[expr {$middle - 4.0}]-[expr {$middle + 4.0}] -pin_names {core_clk}
+#
+# The partitions' scan pins lie on their north edges as placed: the upper
+# banks' (u_bank0 R0, u_bank1 MY) and the verify store's at the die's north
+# edge, the lower banks' (MX, R180) at its south edge. A chain through an
+# upper bank or the store takes its scan ports on the north edge east of
+# the AHB pins, the others on the south edge. With every scan port on the
+# south edge, the third layout's scan outputs of u_bank1 ran from its north
+# edge round the bank stack to the south edge (-359.5 ps after global
+# routing on the functional bound of the static scan outputs).
+proc scan_port_partition {block bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  # the port's net, and one buffer beyond it
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] eq "SIGNAL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  foreach n $nets {
+    foreach iterm [$n getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+set north_scan {}
+set south_scan {}
+foreach name [ports_matching $block {^scan_(in|out)\[}] {
+  set partition [scan_port_partition $block [$block findBTerm $name]]
+  if {$partition in [list u_bank0 u_bank1 $::top_setup(store)]} {
+    lappend north_scan $name
+  } else {
+    lappend south_scan $name
+  }
+}
+puts "pins: [llength $north_scan] scan ports on the north edge, [llength $south_scan] on the south edge"
+set channel [open rtl/ddf_pkg.sv r]
+set package [read $channel]
+close $channel
+regexp {localparam\s+int\s+BANK_SCAN_CHAINS\s*=\s*(\d+)\s*;} $package -> bank_chains
+regexp {localparam\s+int\s+VERIFY_SCAN_CHAINS\s*=\s*(\d+)\s*;} $package -> store_chains
+set north_count [expr {2 * (2 * $bank_chains + $store_chains)}]
+if {[llength $north_scan] != $north_count} {
+  error "pins: [llength $north_scan] scan ports through the upper banks and the store, where their chains need $north_count"
+}
+set_io_pin_constraint -region top:$west_edge-$die_width -pin_names $north_scan
 set_io_pin_constraint -region bottom:* \
-  -pin_names [ports_matching $block {^(core_rst_n$|scan_en$|test_mode$|scan_in|scan_out)}]
+  -pin_names [concat [ports_matching $block {^(core_rst_n$|scan_en$|test_mode$)}] $south_scan]
