@@ -555,6 +555,16 @@ estimate_parasitics -placement
 # repaired ahead of timing. The worst hold paths before repair go to the
 # log, and the database is kept, so that a repair that runs out of buffers
 # can be read.
+#
+# The port delays count from the register that at_mean_arrival picks when
+# the constraints are read. They were read right after the tree was built,
+# and the feeds, root delays and leaf delays moved the registers since: in
+# the third layout the register picked then arrived 92 ps before the mean
+# at repair, so every port path was repaired against a reference 92 ps
+# early. The constraints are read again here.
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1 -format end
