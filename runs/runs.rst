@@ -37,6 +37,15 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-25  fingerprint_bank  signoff bank4   +0.3      0        +6.1    0         0      4,729      partition_signoff.rst
 2026-12-25  fingerprint_bank  signoff bank5   +0.3      0        +6.1    0         0      4,729      partition_signoff.rst (PASS, record)
 2026-12-25  verify_store      signoff store6  -43.2     -61.6    +12.1   0         0      1,817      partition_signoff.rst
+2026-12-25  distinct_filter   clock tree (3a) -255.0    -1945.6  -69.5   n/a       n/a    n/r        top_layout3.rst
+2026-12-25  distinct_filter   place (3b)      -1,024.8  -241197  -0.5    n/a       n/a    n/r        top_layout3.rst (dropped)
+2026-12-25  distinct_filter   place (3c)      -280.7    -4603.7  -1.9    n/a       n/a    n/r        top_layout3.rst
+2026-12-25  distinct_filter   place (3d)      -179.2    -2407.3  -0.5    n/a       n/a    n/r        top_layout3.rst
+2026-12-25  distinct_filter   clock tree (3d) -46.5     -378.3   -59.7   n/a       n/a    n/r        top_layout3.rst
+2026-12-25  distinct_filter   global rt (3d)  -359.5    -2555.1  -0.1    0         n/a    n/r        top_layout3.rst
+2026-12-25  distinct_filter   place (3e)      -266.4    -4465.5  -0.8    n/a       n/a    n/r        top_layout3.rst
+2026-12-25  distinct_filter   clock tree (3e) +29.4     0        -91.2   n/a       n/a    8,922      top_layout3.rst
+2026-12-25  distinct_filter   global rt (3e)  n/r       n/r      n/r     0         n/a    n/r        top_layout3.rst (stopped)
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

@@ -1,0 +1,167 @@
+===================================
+Run Record: Top Level, Third Layout
+===================================
+
+The third top layout starts from synthesis, since the RTL changed (the
+counters' reset register, commit f94d64c) and the bank's views are now
+bank5's. It is built on the bank5 and store5 partitions. Every figure below comes from the flow's own stage reports
+(flow/scripts/top_stage_report.tcl, one corner a session) unless a
+section names another run.
+
+1. Changes Made Before the Run
+==============================
+
+Each change answers a cause read in the second layout (top_closure.rst,
+sections 5 and 6).
+
+* Scan order at the clock tree stage (flow/distinct_filter/clock.tcl). The
+  top's chains were ordered leaf by leaf, latest leaf first, which jumped
+  across each chain's region: on the second layout's clock tree database
+  the top's scan links measured 26.7 mm between flops after placement and
+  127.6 mm after that order, and the spot that detailed routing could not
+  clear lay on them. The next leaf is now the one nearest the end of the
+  last, and a leaf clocked more than 10 ps later than the one before costs
+  0.5 um a ps. Tried on the second layout's clock tree database: 36.0 mm,
+  with 262 steps to a later leaf against 24 (the order's procedures read
+  in a session of their own, flops left as they were).
+* Grid over the verify store (pdn.tcl, setup.tcl). The store draws 125 mW
+  of the top's 202 mW in top2's power run. OpenROAD's analyze_power_grid
+  on top2's floorplan database, with top2's instance powers and the bump
+  points as sources, read the drop of top2's sign-off run again at the
+  store; then variants of the grid on the same database:
+
+  .. code-block:: text
+
+     grid                                             VDD      VSS
+     as in top2                                       2.666%   3.268%
+     M8 and M9 straps 2.0 um (from 1.6)               2.190%   2.988%
+     M8 and M9 straps 1.9 um                          2.315%   3.043%
+     two M7 pairs a window over the store             2.492%   2.077%
+     two M7 pairs, M8 and M9 1.9 um                   2.175%   1.934%
+     three M7 pairs over the store                    2.224%   1.669%
+     three M7 pairs, M8 and M9 1.9 um (committed)     1.916%   1.569%
+
+  The store's M7 straps are a macro grid of their own, and the top grid's
+  straps end at its halo. M8 and M9 stay under their 2.0 um width limit.
+  This is an estimate on a floorplan, not a sign-off figure. The session
+  that made it ran the drop script that top2's sign-off run had generated
+  (its instance powers, bump points and layer resistances) with the
+  floorplan database and each variant's grid in place of the final
+  database; that script is not part of the project, and nothing in the
+  project checks the drop but the sign-off command.
+* Port-register leaves (late_leaves.tcl). A clock leaf that clocks one of
+  the core_clk port registers (924, found from the ports' fan-in and
+  fan-out: the count that sign-off gave on top2) is fed again or delayed
+  beyond 15 ps from the register mean; the other leaves beyond 40 ps, as
+  before.
+* Partition insertion (clock.tcl). The partition feeds aim at the view's
+  middle insertion plus what flat timing of top2 read beyond it: 41.6 ps
+  for each bank and 30.6 ps for the store.
+* Scan-input hold (flow.sdc). The flow times the scan inputs for hold as
+  shift mode does (minimum input delay 0 at the mean register arrival);
+  the functional constraints have no hold check there, so no repair saw
+  top2's -56.8 ps.
+* Repair margins (layout.mk): setup 30 ps (from 0) and hold 20 ps (from
+  10), for the loss from global to detailed routing that top2 showed
+  (setup total -141 to -11,849 ps, fast hold -4.2 to -7.1 ps).
+* ECO stage (eco.tcl): every wire is destroyed only when cells round
+  markers were spread; otherwise only the nets whose pins changed are
+  routed again (section 4).
+
+2. Early Stages and Restarts
+============================
+
+The layout was restarted four times before its global route was kept.
+Each restart came from a cause read in the stage reports.
+
+============  ==============================  =====================================================
+Attempt       Reached                         Read, and what was changed
+============  ==============================  =====================================================
+3a            clock tree: -255.0 ps slow,     a core reset path from u_reset_control ran from the
+              fast hold -69.5 ps              west block into the east block and back, through a
+                                              synthesis buffer that the block membership search had
+                                              marked east
+3b            placement: -1,024.8 ps          REMOVE_ABC_BUFFERS = 1 (every synthesis buffer out at
+              (TNS -241 ns)                   the floorplan): repair then built serial chains of
+                                              load_slew buffers on the wide nets; dropped
+3c            placement: -280.7 ps            fences.tcl gives a buffer whose loads lie in another
+                                              block a copy for that block; with one pass the
+                                              register block's copy hung on the east copy ahead of it
+3d            global route: -359.5 ps slow,   copies in passes until none is left (19, 9, 1, 0
+              hold 16.6 / -0.1 ps             buffers); placement -179.2 ps. At global route the
+                                              static scan outputs of u_bank1 (ports on the south
+                                              edge, the bank's scan pins on its north edge) read
+                                              -359.5 ps on their functional bound, and a reset gate
+                                              placed east for a west flop -270.8 ps
+3e (kept)     see section 3                   the 46 scan ports of chains through u_bank0, u_bank1
+                                              and the store on the north edge; a gate that drives
+                                              only one block's named cells joins that block (21)
+============  ==============================  =====================================================
+
+The floorplan stage now also hashes config.mk: synthesis passes on only
+the hash of its netlist, so attempt 3b first ran on the old floorplan.
+
+3. Third Layout, Attempt 3e
+===========================
+
+.. code-block:: text
+
+   stage          time     slow setup / hold        fast setup / hold
+   placement      286 s    -266.4 / +10.5 ps        +276.4 / -0.8 ps
+   clock tree     1,550 s  +29.4 / -105.9 ps        +226.7 / -91.2 ps
+
+Placement's worst path is the counters' carry chain of unsized OR gates,
+which the clock tree stage repairs (setup +29.4 ps there). The clock tree
+stage left hold at -105.9 ps (slow) and -91.2 ps (fast) on the input
+registers of u_input, with 11,835 hold buffers inserted and RSZ-0064
+(not all hold checks repaired within the margin).
+
+One cause was read on the clock tree database: the flow's input and
+output delays count from the register that at_mean_arrival chose when
+clock.tcl read the constraints right after the tree was built, before
+the partition feeds, the root delay buffer and the leaf delays moved the
+registers' arrivals. That register (u_merge.g_lane[3].skid_id[26]) then
+arrived at 550.6 ps at the slow corner against a register mean of 642.5
+ps, so the flow timed every port path against a reference 92 ps early:
+the input registers' hold read that much worse, and their setup that much
+better, than a fresh reading of the constraints gives. The constraints
+are to be read again after the leaf delays, ahead of repair (not done in
+this layout; its ECO stage reads them afresh).
+
+The scan order left 34.5 mm of top scan links (33.4 mm as placed).
+
+Global routing ran with 0 overflow, and its repair then took the setup
+misses to 51 endpoints; its hold repair worked 940 iterations on 2,357
+endpoints and from iteration 800 held at -44.5 ps (TNS -4,336 ps) on
+u_input.in_user[76], with legalization between rounds. The stage was
+stopped after 48 minutes as not converging, with no database written.
+
+4. Attempt 3f: Constraints Read Again Ahead of Repair
+=====================================================
+
+clock.tcl now reads the constraints again after the leaf delays, ahead of
+the repair (commit of 10:45). The clock tree and global route stages were
+run again from the placement of attempt 3e.
+
+(figures follow in section 5 when the stages end)
+
+5. ECO Route Trial on the Second Layout
+=======================================
+
+To learn whether the ECO's detailed route can keep the untouched wires,
+the ECO script was run without repair and without spreading on the second
+layout's routed database (route C) in a scratch folder, at 6 threads: the
+133 nets with markers lost their wires and every other net kept its own.
+Markers at the end of each pass:
+
+.. code-block:: text
+
+   pass      0      1      2      3     4     5
+   markers   2,198  1,218  1,129  366   278   278
+
+The first pass took about 45 minutes, the later ones less. The million
+markers of the earlier ECO trial came after cells had been spread under
+kept wires; with no cell moved the route converges, but the spot's own
+markers stay (278 against route C's 267) when its cells keep their places.
+The trial was stopped after pass 5. The ECO script keeps the untouched
+wires when no cell is spread.

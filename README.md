@@ -21,13 +21,14 @@ block (receive FIFOs, merge and spill output).
 SIGNOFF PASS). verify_store is open only on the items listed in
 `signoff/pending` (store5). The top level's second layout went to GDS and
 through a whole `signoff run` (top2), which fails routing, DRC and LVS in
-one spot of the east block, IR drop, slack, port skew and slew. Its ECO
-stage was tried on it and stopped: with the untouched wires kept, detailed
-routing counted a million markers; the ECO now reroutes every net, which
-has not yet run at the top (runs/top_closure.rst). The top's layouts were
-made before the last RTL change (the counters' reset register, commit
-f94d64c) and before the bank's new ECO, so the next top layout starts from
-synthesis. RTL freeze is not declared.
+one spot of the east block, IR drop, slack, port skew and slew
+(runs/top_closure.rst). The third top layout, from the current RTL and
+bank5's views, has not been routed yet: its flow changes (scan links
+ordered by place, three M7 pairs and wider M8/M9 straps over the verify
+store, buffers split by block, scan ports beside the partitions' scan
+pins, port-register clock leaves, constraints read again ahead of repair)
+and its stage results are in runs/top_layout3.rst. RTL freeze is not
+declared.
 
 ## Targets and measured results
 
@@ -36,7 +37,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | second layout: -158.4 ps at placement (unsized counter carry chain), -6.5 ps after the clock tree (hold +11.4 slow, +0.9 fast) | top place, cts (flow reports, runs/top_closure.rst) |
+| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | third layout (attempt 3e): -266.4 ps at placement (unsized counter carry chain), +29.4 ps after the clock tree, where hold read -105.9 ps slow and -91.2 ps fast against a port reference 92 ps early; second layout: -158.4 ps, then -6.5 ps after the clock tree | top place, cts (flow reports, runs/top_layout3.rst, runs/top_closure.rst) |
 | Placed timing, fingerprint_bank | WNS >= -47 ps | -17.4 ps at placement, -2.5 ps after the clock tree | bank place, cts |
 | Placed timing, verify_store | WNS >= -47 ps | -7.2 ps after the clock tree | store cts |
 | fingerprint_bank sign-off, setup / hold | >= 0 | +0.3 ps / +6.1 ps after the ECO with slew repair and a 10 ps setup target (bank3 before: -1.1 ps / +2.5 ps) | bank5 (commit 1e3b30f flow) |
@@ -44,7 +45,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | verify_store sign-off, setup / hold | >= 0 | -12.8 ps (2 endpoints) / +12.2 ps | store4, store5 |
 | verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store5 |
 | verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins (store5); met in store6, whose ECO then missed setup by 43.2 ps, so store5 stands | store5, store6 |
-| Top level, global route | 0 overflow | second layout: 0 overflow in 187 s; setup -62.2 ps (ten endpoints), hold -4.2 ps fast | top grt (flow report, runs/top_closure.rst) |
+| Top level, global route | 0 overflow | third layout: attempt 3d 0 overflow, 33.9% of the routing resources used (second layout 38.9%), setup -359.5 ps on bank 1's static scan outputs, whose ports then moved; attempt 3e stopped in its hold repair; second layout: 0 overflow in 187 s, setup -62.2 ps, hold -4.2 ps fast | top grt (flow report, runs/top_layout3.rst) |
 | Top level, detailed route | 0 markers | first layout: 0 markers after 8,723 s; second layout, route C (stopped after iteration 5, as the flow now does): 267 markers, all in x 360 to 370, y 150 to 170 um (bank 1's receive FIFO), 6,559 s at 12 threads; routes A and B in runs/top_closure.rst | top route C (flow) |
 | Top level, final layout, slow setup / fast hold | >= 0 | second layout: -63.0 ps (906 endpoints, crossbar queue reads) / -7.1 ps (7 endpoints); shift-mode hold -56.8 ps from scan_in[46]; no ECO | top2 |
 | Top level, whole sign-off run | pass | second layout: 21 checks pass (structure, crossings, macros, equivalence, bench, coverage, mutants, gatesim, power and others); fails routing, DRC and LVS (267 markers, 28 shorts, one spot), IR (VDD 2.67%, VSS 3.27% against 2.25), slack, clocks (port skew 57.8 ps against 46.9; clock slew 68.2 ps at one pin), electrical (74 slew pins, worst 0.476 ns), record; levels open. First layout: runs/top_signoff.rst | top2 (build/signoff/distinct_filter) |
@@ -77,6 +78,11 @@ through GDS and a whole sign-off run (top2); the project's own target checks.
 
 Open, each with its figure in `signoff/pending`:
 
+- Top level, third layout: not routed (attempt 3f through the clock tree
+  and global route, runs/top_layout3.rst). Its grid over the verify store
+  read 1.92% (VDD) and 1.57% (VSS) at the store in a floorplan estimate
+  with top2's power, against 2.67% and 3.27% in top2's sign-off run; no
+  sign-off run has measured it.
 - Top level, second layout (run top2): routing, DRC and LVS fail in one
   spot of the east block beside bank 1's receive FIFO (267 markers, 28
   shorts); IR drop 2.67% / 3.27% at the verify store against 2.25%; setup
