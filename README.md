@@ -61,7 +61,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | SLVT share | <= 32% | 0% (LVT only) | `make check-slvt` |
 | M7 reservation | one third free | 2,054 of 6,150 tracks (33.4%) | `make check-m7` |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% at placement | `make check-floorplan` |
-| Landing checks | pass | `.ci/run` passed from a clean clone of commit 82b4b76 in 18 minutes at NUM_CORES=2, with an empty HOME (function checks, coverage and mutants, bank placement, early runs, floorplan check); the later commits change the README only | `.ci/run` |
+| Landing checks | pass | `.ci/run` passed from a clean clone of commit 06d6d6f in 17 minutes at NUM_CORES=4, with an empty HOME (function checks, coverage and mutants, bank placement, early runs, floorplan check) | `.ci/run` |
 | REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
 
 ![fingerprint_bank at GDS](runs/bank_final.png)
