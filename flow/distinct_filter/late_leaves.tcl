@@ -194,3 +194,120 @@ foreach leaf $leaves {
   incr refed
 }
 puts "clock: $refed late leaves fed again, $delayed early leaves delayed"
+
+# ============================================================================
+# Clock gates of port registers
+# ============================================================================
+# Port registers behind a clock gate hang on the gate's own tree, which the
+# leaves above do not reach: in the third layout the input registers of
+# u_input, behind u_input.u_input_gate, came 86 ps after the register mean
+# at the slow corner, and their input paths missed hold by 106 ps against
+# the early arrival of the port reference. A gate whose tree clocks port
+# registers is fed again from an earlier tap of the free tree, or delayed,
+# as a leaf is, until those registers' mean lies within port_limit of the
+# target.
+proc gate_flop_pins {gate} {
+  set pins {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+set gates_fed 0
+set gates_delayed 0
+set gates_seen 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set port_pins {}
+  foreach pin [gate_flop_pins $gate] {
+    if {[dict exists $port_flops [get_full_name [get_cells -of_objects [get_pins $pin]]]]} {
+      lappend port_pins $pin
+    }
+  }
+  if {[llength $port_pins] == 0} {
+    continue
+  }
+  set gate_name [$gate getName]
+  set load_pin $gate_name/CLK
+  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  set gate_x [ord::dbu_to_microns $x]
+  set gate_y [ord::dbu_to_microns $y]
+  set sinks [mean_arrival $port_pins]
+  set index 0
+  set delays 0
+
+  if {$sinks - $target > $port_limit} {
+    set want [expr {[pin_arrival $load_pin] - ($sinks - $target)}]
+    set best ""
+    set best_reach -1e30
+    foreach entry [free_tree $root_net] {
+      lassign $entry tap tap_net
+      if {[llength [flop_loads $tap_net]] > 0} {
+        continue
+      }
+      lassign [[$tap findITerm Y] getAvgXY] found x y
+      set tap_x [ord::dbu_to_microns $x]
+      set tap_y [ord::dbu_to_microns $y]
+      if {[block_side $tap_x] ne [block_side $gate_x]} {
+        continue
+      }
+      set corners [list [list $tap_x $tap_y] [list $tap_x $gate_y] [list $gate_x $gate_y]]
+      set reach [expr {[pin_arrival [$tap getName]/Y] + $feed_delay * [path_length $corners]}]
+      if {$reach <= $want && $reach > $best_reach} {
+        set best [list $tap_net $corners]
+        set best_reach $reach
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock: gate %s, port registers at %.1f ps against %.1f, no earlier tap" $gate_name $sinks $target]
+      continue
+    }
+    lassign $best tap_net corners
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $tap_net
+    foreach point [feed_points $corners $feed_step] {
+      estimate_parasitics -placement
+      insert_buffer -load_pins [list $load_pin] -buffer_cell $feed_cell -location $point \
+        -buffer_name clock_gate_feed_${gates_fed}_$index -net_name clock_gate_feed_${gates_fed}_$index
+      incr index
+    }
+    estimate_parasitics -placement
+    incr gates_fed
+  } elseif {$target - $sinks > $port_limit} {
+    incr gates_delayed
+  } else {
+    continue
+  }
+  set early [expr {$target - [mean_arrival $port_pins]}]
+  while {$early > $tolerance && $delays < 10} {
+    insert_buffer -load_pins [list $load_pin] -buffer_cell $delay_cell -location [list $gate_x $gate_y] \
+      -buffer_name clock_gate_delay_${gates_seen}_$delays -net_name clock_gate_delay_${gates_seen}_$delays
+    estimate_parasitics -placement
+    set early [expr {$target - [mean_arrival $port_pins]}]
+    incr delays
+  }
+  puts [format "clock: gate %s, %d port registers from %.1f to %.1f ps against %.1f, %d repeaters, %d delay buffers" \
+    $gate_name [llength $port_pins] $sinks [mean_arrival $port_pins] $target $index $delays]
+  incr gates_seen
+}
+puts "clock: $gates_fed clock gates of port registers fed again, $gates_delayed delayed"
