@@ -557,11 +557,11 @@ estimate_parasitics -placement
 # can be read.
 #
 # The port delays count from the register that at_mean_arrival picks when
-# the constraints are read. They were read right after the tree was built,
-# and the feeds, root delays and leaf delays moved the registers since: in
-# the third layout the register picked then arrived 92 ps before the mean
-# at repair, so every port path was repaired against a reference 92 ps
-# early. The constraints are read again here.
+# the constraints are read, and the feeds, root delays and leaf delays
+# have moved the registers since the constraints were read above, so they
+# are read again here. (On the third layout the pick was the same either
+# way; the input registers' hold misses there come from the reference's
+# early arrival against the registers' late one.)
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
