@@ -116,17 +116,18 @@ stage left hold at -105.9 ps (slow) and -91.2 ps (fast) on the input
 registers of u_input, with 11,835 hold buffers inserted and RSZ-0064
 (not all hold checks repaired within the margin).
 
-One cause was read on the clock tree database: the flow's input and
-output delays count from the register that at_mean_arrival chose when
-clock.tcl read the constraints right after the tree was built, before
-the partition feeds, the root delay buffer and the leaf delays moved the
-registers' arrivals. That register (u_merge.g_lane[3].skid_id[26]) then
-arrived at 550.6 ps at the slow corner against a register mean of 642.5
-ps, so the flow timed every port path against a reference 92 ps early:
-the input registers' hold read that much worse, and their setup that much
-better, than a fresh reading of the constraints gives. The constraints
-are to be read again after the leaf delays, ahead of repair (not done in
-this layout; its ECO stage reads them afresh).
+The input registers' misses were read on the clock tree database. The
+input delays count from the register that at_mean_arrival picks
+(u_merge.g_lane[3].skid_id[26], 643.2 ps late at the slow corner, against
+a mean of 602.4 ps in that procedure's own measure of the 11,879
+registers). A hold check launches the input from that register's early
+arrival (550.6 ps, with the 5% early derate) and captures at the input
+register's late arrival: u_input.in_user[76] sits 688.7 ps late, on one
+leaf of the tree behind u_input.u_input_gate, so the input needs some
+100 ps of delay. A first reading of this took the reference for stale
+(picked before the leaf delays); attempt 3f read the constraints again
+ahead of repair and gave the same clock tree figures to the tenth of a ps,
+so that reading was wrong, and the second reading stands.
 
 The scan order left 34.5 mm of top scan links (33.4 mm as placed).
 
@@ -136,14 +137,25 @@ endpoints and from iteration 800 held at -44.5 ps (TNS -4,336 ps) on
 u_input.in_user[76], with legalization between rounds. The stage was
 stopped after 48 minutes as not converging, with no database written.
 
-4. Attempt 3f: Constraints Read Again Ahead of Repair
-=====================================================
+4. Attempts 3f and 3g
+=====================
 
-clock.tcl now reads the constraints again after the leaf delays, ahead of
-the repair (commit of 10:45). The clock tree and global route stages were
-run again from the placement of attempt 3e.
+Attempt 3f read the constraints again ahead of repair (clock.tcl), from
+the placement of attempt 3e. Its clock tree stage took 1,984 s and read as
+3e did: setup +29.4 ps, hold -105.9 ps slow and -91.2 ps fast, 12,940 hold
+endpoints and 11,834 hold buffers, RSZ-0064. Its global route was stopped
+within minutes, since it would have met 3e's hold repair again.
 
-(figures follow in section 5 when the stages end)
+Attempt 3g adds clock gates of port registers to late_leaves.tcl: a gate
+whose tree clocks port registers is fed from an earlier free-tree tap, or
+delayed, until those registers' mean lies within 15 ps of the register
+mean. Tried on 3e's clock tree database in a session of its own, it fed
+u_merge lane 0's gate again (661.1 to 635.7 ps against 642.5) and delayed
+lanes 1 and 2 by a buffer each. It leaves u_input's gate alone: that
+gate's port registers average within the limit, and the late ones lie on
+one leaf of its tree, which only a tap of the same gated tree may feed.
+Attempt 3g's clock tree and global route stages were started at the end of
+this session and have no figures here.
 
 5. ECO Route Trial on the Second Layout
 =======================================
