@@ -130,6 +130,8 @@ ahead of repair and gave the same clock tree figures to the tenth of a ps,
 so that reading was wrong, and the second reading stands.
 
 The scan order left 34.5 mm of top scan links (33.4 mm as placed).
+runs/top3_cts.png is the clock tree stage's picture of attempt 3e (the
+flow's stage report, cells in blue, the partitions and the channels).
 
 Global routing ran with 0 overflow, and its repair then took the setup
 misses to 51 endpoints; its hold repair worked 940 iterations on 2,357
