@@ -156,8 +156,17 @@ u_merge lane 0's gate again (661.1 to 635.7 ps against 642.5) and delayed
 lanes 1 and 2 by a buffer each. It leaves u_input's gate alone: that
 gate's port registers average within the limit, and the late ones lie on
 one leaf of its tree, which only a tap of the same gated tree may feed.
-Attempt 3g's clock tree and global route stages were started at the end of
-this session and have no figures here.
+Attempt 3g's clock tree stage (2,082 s) fed u_merge lane 0's gate again
+(661.1 to 635.7 ps against 637.4) and read setup +29.4 ps, hold -107.7 ps
+slow and -91.5 ps fast (12,936 hold endpoints, 11,833 hold buffers,
+RSZ-0064): the input registers of u_input are as before. Its global route
+was stopped at once, since its hold repair would have met 3e's again.
+
+The input registers need some 100 ps of hold delay on each of about 400
+inputs, against the early arrival of the port reference; neither clock
+stage's nor global routing's repair got there. Candidates for the next
+run: those registers' late leaf fed from an earlier net of the same gated
+tree, or the inputs' hold delay built ahead of the repair.
 
 5. ECO Route Trial on the Second Layout
 =======================================
