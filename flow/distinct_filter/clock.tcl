@@ -570,6 +570,65 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1 -format end
   report_checks -path_delay min -corner $corner -fields {slew cap fanout} -digits 1
 }
+
+# ============================================================================
+# Input hold delay
+# ============================================================================
+# The functional inputs launch, for hold, at the early arrival of the port
+# reference register (550.6 ps at the slow corner in the third layout),
+# and their registers capture at their late arrival (up to 688.7 ps), so
+# each input needs some 100 ps of delay. Neither this stage's repair nor
+# global routing's got there on the third layout (-107.7 ps left here,
+# -44.5 ps after 40 minutes of global-route repair). The delay is built
+# here first: in each pass every input port buffer whose output still
+# misses hold by more than input_hold_target takes one more buffer on its
+# output net, up to input_hold_steps, and the repair below does the rest.
+# Tried on attempt 3g's database before repair, eight passes took
+# u_input.in_user[76] from -145.6 to -37.2 ps with 2,957 buffers, its
+# setup slack staying at +272.1 ps.
+set input_hold_target -10.0
+set input_hold_steps  12
+set input_hold_ports [get_ports {s_axis_t* m_axis_tready spill_ready}]
+proc input_port_buffers {block ports} {
+  set buffers {}
+  foreach port $ports {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+  }
+  return $buffers
+}
+set input_buffers [input_port_buffers $block $input_hold_ports]
+set added 0
+for {set step 0} {$step < $input_hold_steps} {incr step} {
+  set late {}
+  foreach buffer $input_buffers {
+    set pin [get_pins [$buffer getName]/Y]
+    if {[get_property $pin slack_min] < $input_hold_target} {
+      lappend late $buffer
+    }
+  }
+  if {[llength $late] == 0} {
+    break
+  }
+  foreach buffer $late {
+    lassign [$buffer getLocation] x y
+    insert_buffer -net [[[$buffer findITerm Y] getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name input_hold_${added} -net_name input_hold_net_${added}
+    incr added
+  }
+  estimate_parasitics -placement
+  puts "clock: input hold pass $step, [llength $late] input buffers short of hold"
+}
+puts "clock: $added input hold buffers"
+detailed_placement
+estimate_parasitics -placement
+
 repair_design_helper
 
 # The top's registers arrive over some 140 ps at the slow corner, gated
