@@ -48,6 +48,7 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-25  distinct_filter   global rt (3e)  n/r       n/r      n/r     0         n/a    n/r        top_layout3.rst (stopped)
 2026-12-25  distinct_filter   clock tree (3f) +29.4     0        -91.2   n/a       n/a    n/r        top_layout3.rst
 2026-12-25  distinct_filter   clock tree (3g) +29.4     0        -91.5   n/a       n/a    n/r        top_layout3.rst
+2026-12-25  distinct_filter   clock tree (3h) +29.4     0        -50.3   n/a       n/a    9,124      top_layout3.rst
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

@@ -164,9 +164,28 @@ was stopped at once, since its hold repair would have met 3e's again.
 
 The input registers need some 100 ps of hold delay on each of about 400
 inputs, against the early arrival of the port reference; neither clock
-stage's nor global routing's repair got there. Candidates for the next
-run: those registers' late leaf fed from an earlier net of the same gated
-tree, or the inputs' hold delay built ahead of the repair.
+stage's nor global routing's repair got there.
+
+Attempt 3h builds that delay ahead of the clock stage's repair
+(clock.tcl): each input port buffer whose output misses hold by more than
+10 ps takes one more buffer on its output net per pass, up to 12 passes
+(tried first on 3g's database before repair: eight passes took
+u_input.in_user[76] from -145.6 to -37.2 ps with 2,957 buffers, setup
+there staying at +272.1 ps). In the flow it took ten passes and 2,468
+buffers, and the stage (1,982 s) read:
+
+.. code-block:: text
+
+   slow   setup +29.4 ps, hold -39.4 ps, hold TNS   -582.9 ps
+   fast   setup +228.9 ps, hold -50.3 ps, hold TNS -7,230.5 ps
+   10,778 hold buffers from the repair, RSZ-0064; 62,098 top cells,
+   utilization 81.0% of the core with the partitions
+
+The worst hold misses left are scan links into a later leaf
+(u_register_block.u_counters.snapshot[343], g_receive[2]'s arrival
+records), of the kind that attempt 3d's global route repaired to -0.1 ps.
+Its global route was started at 12:55 and had not ended when this record
+was written.
 
 5. ECO Route Trial on the Second Layout
 =======================================

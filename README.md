@@ -37,7 +37,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | third layout (attempt 3e): -266.4 ps at placement (unsized counter carry chain), +29.4 ps after the clock tree, where hold read -105.9 ps slow and -91.2 ps fast on u_input's input registers; second layout: -158.4 ps, then -6.5 ps after the clock tree | top place, cts (flow reports, runs/top_layout3.rst, runs/top_closure.rst) |
+| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | third layout: -266.4 ps at placement (unsized counter carry chain), +29.4 ps after the clock tree; hold after the clock tree -39.4 ps slow and -50.3 ps fast (attempt 3h; -105.9 / -91.2 ps on the input registers before their hold delay was built, 3e); second layout: -158.4 ps, then -6.5 ps after the clock tree | top place, cts (flow reports, runs/top_layout3.rst, runs/top_closure.rst) |
 | Placed timing, fingerprint_bank | WNS >= -47 ps | -17.4 ps at placement, -2.5 ps after the clock tree | bank place, cts |
 | Placed timing, verify_store | WNS >= -47 ps | -7.2 ps after the clock tree | store cts |
 | fingerprint_bank sign-off, setup / hold | >= 0 | +0.3 ps / +6.1 ps after the ECO with slew repair and a 10 ps setup target (bank3 before: -1.1 ps / +2.5 ps) | bank5 (commit 1e3b30f flow) |
@@ -78,9 +78,10 @@ through GDS and a whole sign-off run (top2); the project's own target checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top level, third layout: not routed. Its clock tree stage leaves hold
-  misses of up to 106 ps on u_input's input registers, which global
-  routing's repair did not clear (runs/top_layout3.rst). Its grid over the verify store
+- Top level, third layout: not routed. Its latest clock tree stage
+  (attempt 3h, with the inputs' hold delay built ahead of repair) reads
+  setup +29.4 ps and hold -39.4 ps slow, -50.3 ps fast, on scan links
+  (runs/top_layout3.rst). Its grid over the verify store
   read 1.92% (VDD) and 1.57% (VSS) at the store in a floorplan estimate
   with top2's power, against 2.67% and 3.27% in top2's sign-off run; no
   sign-off run has measured it.
