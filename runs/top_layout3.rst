@@ -184,8 +184,12 @@ buffers, and the stage (1,982 s) read:
 The worst hold misses left are scan links into a later leaf
 (u_register_block.u_counters.snapshot[343], g_receive[2]'s arrival
 records), of the kind that attempt 3d's global route repaired to -0.1 ps.
-Its global route was started at 12:55 and had not ended when this record
-was written.
+Its global route was started at 12:55. At 13:21 its repair had taken the
+setup misses to 45 endpoints and was at iteration 520 of its hold repair
+on 2,101 endpoints, with hold at -47.2 ps on
+u_register_block.u_counters.snapshot[343]/SI and the hold TNS down to
+-609.8 ps (from -7,230.5 ps at the clock tree stage's fast corner); it had
+not ended when this record was written.
 
 5. ECO Route Trial on the Second Layout
 =======================================
