@@ -636,5 +636,28 @@ repair_design_helper
 # buffers: one run stopped at the stock cap of 20% of the instances
 # (RSZ-0060), so the cap is raised.
 repair_timing_helper -max_buffer_percent 40
+
+# One repair call stops its hold passes early: on attempt 3h it left 2,077
+# endpoints short of the hold margin (-50.3 ps at the fast corner, TNS
+# -7.5 ns), most of them snapshot registers on the counters' gated clock
+# some 85 ps after the free counter registers that feed them. Global
+# routing's repair then spent over 30 minutes on the same endpoints. A
+# second call on that database (hold alone, the same margins and buffer)
+# took every endpoint to the margin, +20.0 ps, with 3,881 more buffers in
+# about four minutes. Hold repair is therefore called again while the worst
+# hold slack is short of the margin and still improves.
+set hold_rounds 3
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+  set before [sta::worst_slack -min]
+  if {$before >= $::env(HOLD_SLACK_MARGIN)} {
+    break
+  }
+  repair_timing_helper -hold -max_buffer_percent 40
+  set after [sta::worst_slack -min]
+  puts [format "clock: hold round %d, worst hold slack %.1f to %.1f ps" $round $before $after]
+  if {$after <= $before} {
+    break
+  }
+}
 detailed_placement
 global_connect

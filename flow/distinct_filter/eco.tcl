@@ -143,6 +143,21 @@ if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+# One call stops its hold passes early (attempt 3h's clock tree stage left
+# 2,077 endpoints that a second call mended), so it is called again while
+# the worst hold slack is short of the margin and still improves.
+for {set round 1} {$round <= 3} {incr round} {
+  set hold_before [sta::worst_slack -min]
+  if {$hold_before >= $hold_margin} {
+    break
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set hold_after [sta::worst_slack -min]
+  puts [format "eco: hold round %d, worst hold slack %.1f to %.1f ps" $round $hold_before $hold_after]
+  if {$hold_after <= $hold_before} {
+    break
+  }
+}
 
 # Only new and resized cells may move when they are legalized, and the
 # cells of the marker region. Markers that stay after detailed routing sit
