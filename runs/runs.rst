@@ -49,6 +49,9 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-25  distinct_filter   clock tree (3f) +29.4     0        -91.2   n/a       n/a    n/r        top_layout3.rst
 2026-12-25  distinct_filter   clock tree (3g) +29.4     0        -91.5   n/a       n/a    n/r        top_layout3.rst
 2026-12-25  distinct_filter   clock tree (3h) +29.4     0        -50.3   n/a       n/a    9,124      top_layout3.rst
+2026-12-25  distinct_filter   global rt (3h)  n/r       n/r      n/r     0         n/a    n/r        top_layout3.rst (session end)
+2026-12-25  distinct_filter   clock tree (3i) +27.9     0        +12.1   n/a       n/a    9,405      top_layout3.rst
+2026-12-25  distinct_filter   global rt (3i)  -69.8     n/r      -30.2   1,250     n/a    n/r        top_layout3.rst (GRT-0232)
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

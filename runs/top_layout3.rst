@@ -211,3 +211,72 @@ kept wires; with no cell moved the route converges, but the spot's own
 markers stay (278 against route C's 267) when its cells keep their places.
 The trial was stopped after pass 5. The ECO script keeps the untouched
 wires when no cell is spread.
+
+6. Attempt 3h's Global Route, and Attempt 3i
+============================================
+
+Attempt 3h's global route ended with the session that started it, with no
+database. Read in this session on its clock tree database (4_cts.odb, the
+fast corner alone, the flow's constraints, placement estimates), the worst
+hold miss was a scan link from u_register_block.u_snapshot_sink's request
+synchronizer to u_register_block.u_counters.snapshot[343]/SI, -50.3 ps,
+and of the 467 endpoints below zero 357 were the counters' snapshot
+registers. Their capture clock (the counters' gated clock below
+u_low_gate) arrives at 438.8 ps, the free counter registers that feed
+them at 352.3 ps:
+
+.. code-block:: text
+
+   count_low[91]/CLK   352.3   QN 388.0  hold5365 401.2  NOR2 406.9  hold5366 417.2
+   snapshot[163]/CLK   438.8   uncertainty 8.0, CRPR -4.8, hold 6.4   required 448.4
+   slack -31.2 ps (fast); setup slack on the same pin +520.0 ps (slow)
+
+So the pins had room for delay, and the clock tree stage's repair had put
+only one or two buffers on each. Its log shows a single call whose hold
+TNS fell from -33.1 ns to -8.6 ns in the first 2,200 iterations and then
+stayed near -8.1 ns for 10,000 more. Three hold-only calls of
+repair_timing on that database, in sessions of their own with both corners
+loaded (the flow's margins, 20 ps hold and 30 ps setup):
+
+.. code-block:: text
+
+   cells allowed              buffers added   worst hold after   snapshot[163]/D
+   the flow's (BUFx2)         3,881           +20.0 ps           +23.8 ps
+   HB delay cells freed       1,172           +20.0 ps           +31.4 ps
+   HB freed, setup margin 10  1,167           +20.0 ps           +31.4 ps
+
+(the figures are the repair's own; 'buffers added' is its RSZ-0032 count)
+
+The flow keeps the platform's cells barred, so its clock tree stage now
+calls hold repair again while the worst hold slack is short of the margin
+and improves (clock.tcl), and the ECO does the same (eco.tcl).
+
+Attempt 3i (clock tree stage run again, 2,033 s) read:
+
+.. code-block:: text
+
+   slow   setup +27.9 ps, hold +23.3 ps, hold TNS 0
+   fast   setup +228.9 ps, hold +12.1 ps, hold TNS 0
+   second hold call: 1,980 endpoints, 3,854 buffers, worst -50.0 to +20.0 ps
+   65,952 top cells, cell area 9,404.8 um2, utilization 81.4%
+
+Its global route (first pass) had no overflow, with 36.3% of the
+resources used. The stock repair after it read setup -69.8 ps on
+u_register_block.u_counters.count_high[143]/D (249 endpoints within the
+30 ps margin), a path of eleven OR, XOR and AND stages through the upper
+half's increment whose launch leaf arrives 76 ps after its capture leaf;
+the repair left it at -69.8 ps (15 endpoints), and its hold repair found
+500 endpoints within the margin (worst -30.2 ps). The incremental route
+after the repair then stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high.
+   665 congested cells, 1,250 tracks over, all but 21 in x 0-30 um,
+   y 160-190 um (the register block beside the AHB block)
+
+Global routing no longer repairs (route.mk, SKIP_INCREMENTAL_REPAIR); the
+ECO stage repairs setup and hold on the extracted routed layout. The
+register block's skew (free counter leaves some 80 ps before the gated
+snapshot and upper-half leaves) is the cause of both the counters' hold
+buffers and the setup miss, and is not mended in this layout.

@@ -10,15 +10,18 @@
 # each corner. When timing and the design rules are met and detailed routing
 # left no marker, the database is copied on unchanged. Otherwise fillers
 # come out, slew, setup and hold are repaired, the new and resized cells are
-# legalized with every other cell locked. Where markers were left, the
-# cells round them are spread as well and every signal net is routed again
-# from its global route, as the partitions' ECO does: with only the touched
-# nets rerouted and the other wires kept after such a spread, the detailed
+# legalized with every other cell locked. The nets whose pins changed and
+# the nets that carry markers lose their wires and are routed again; every
+# other net keeps its wires. With spread_markers set, the cells round the
+# markers are spread as well and every signal net is routed again from its
+# global route, as the partitions' ECO does: with only the touched nets
+# rerouted and the other wires kept after such a spread, the detailed
 # router counted 1,009,874 markers 30% through its first pass on the second
-# top layout (runs/top_closure.rst), so that reroute costs a whole detailed
-# route, stopped after the flow's iteration count. Without markers only the
-# nets whose pins changed are routed again. The database is written
-# before the last extraction, which drops the wires' patches.
+# top layout (runs/top_closure.rst), so a spread costs a whole detailed
+# route (iterations 0 to 5 take about 110 minutes at the top). Without a
+# spread, a trial on the second layout's route took its markers from 2,198
+# to 278 in six passes (runs/top_layout3.rst, section 5). The database is
+# written before the last extraction, which drops the wires' patches.
 
 # Targets (ps). On the first top layout this session read setup -60.7 ps
 # and hold -27.1 ps, as sign-off did, so small margins serve: they cover
@@ -30,6 +33,10 @@ set hold_margin  10
 # estimates and the extraction; this session reads the extraction as
 # sign-off does, so half of it serves, and fewer nets are touched.
 set slew_margin  10
+
+# Spread the cells round routing markers (see above): off, since the
+# reroute that a spread needs takes as long as the detailed route.
+set spread_markers 0
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -175,7 +182,7 @@ foreach inst [$block getInsts] {
   set key "[expr {(([$box xMin] + [$box xMax]) / 2) / $marker_bin}],[expr {(([$box yMin] + [$box yMax]) / 2) / $marker_bin}]"
   if {![dict exists $before $name] || [dict get $before $name] ne [$master getName]} {
     incr changed
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![$master isBlock] && [dict exists $marker_bins $key]} {
+  } elseif {$spread_markers && [$inst getPlacementStatus] eq "PLACED" && ![$master isBlock] && [dict exists $marker_bins $key]} {
     dpl::set_padding_inst $inst 1 1
     lappend spread $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
