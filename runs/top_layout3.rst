@@ -280,3 +280,60 @@ ECO stage repairs setup and hold on the extracted routed layout. The
 register block's skew (free counter leaves some 80 ps before the gated
 snapshot and upper-half leaves) is the cause of both the counters' hold
 buffers and the setup miss, and is not mended in this layout.
+
+7. Attempt 3i: Global Route Without Repair, Detailed Route, ECO
+===============================================================
+
+Global routing only routed (route.mk), 964 s with its reports: no
+overflow, 36.3% of the resources used. The stage report (which routes
+again at its own layer settings) read slow setup -322.2 ps (TNS -3.1 ns),
+fast hold -7.0 ps, all of the setup misses in the counters' increments,
+whose nets had not been buffered (slews to 0.40 ns).
+
+Detailed routing, iterations 0 to 5 at 12 threads, 4,899 s with the
+reports:
+
+.. code-block:: text
+
+   iteration    0       1      2      3    4    5
+   markers      33,128  8,591  7,795  874  272  119
+
+   extracted, slow   setup -377.5 ps (TNS -7,115.4 ps), hold -13.5 ps
+   extracted, fast   setup +169.7 ps, hold -27.4 ps (TNS -628.9 ps)
+
+The worst path, count_low[174] to count_low[190], has seven OR stages of
+the lower half's increment and then a NAND2x1 and an AND3x1 that each
+drive about 25 fF (slew 0.33 ns); its capture clock arrives at 525.6 ps
+and its launch clock at 643.3 ps. On the clock tree database, at the
+placement estimates, the counter registers' 28 leaves arrived within
+621.8 to 634.4 ps, so the routed clock wires in that corner (the
+register block, x 2-52 um, y 160-187 um, beside the AHB block) spread
+the leaves by over 100 ps that the estimate did not show.
+
+The ECO stage (repair, then detailed routing of the touched nets with
+every other wire kept) read the extraction as the route stage had, and
+repaired:
+
+.. code-block:: text
+
+   eco: before, slow setup -377.5 ps, hold -24.0 ps; fast setup 169.7 ps,
+        hold -32.1 ps; 288 slew misses
+   repair_design: 160 slew violations, 80 resized, 47 buffers in 112 nets
+   repair_timing -setup: 82 endpoints, -377.5 to -25.6 ps (9 endpoints)
+   repair_timing -hold: 303 endpoints, 306 hold buffers, to the margin
+   eco: 507 cells new or resized, 0 cells of the marker region spread
+   eco: 1212 nets with new pins or markers
+
+Its detailed route then counted 2,853,304 markers at the end of its
+first pass and stopped:
+
+.. code-block:: text
+
+   Error: checkConnectivity break, net scan_in[51]
+   Segmentation fault
+
+The scratch trial of section 5 (133 marker nets, no repair) had
+converged; this one, with 1,212 touched nets, did not, and the cause was
+not found in this session. The ECO stage now passes the routed database
+on unchanged (eco.tcl, eco_repair 0), so that the third layout reaches
+GDS and a whole sign-off run as detailed routing left it.

@@ -38,6 +38,15 @@ set slew_margin  10
 # reroute that a spread needs takes as long as the detailed route.
 set spread_markers 0
 
+# Repair and reroute, or the routed database passed on unchanged. Off: on
+# attempt 3i the repair took setup from -377.5 to -25.6 ps with 507 new or
+# resized cells and hold to its margin with 306 buffers, but the detailed
+# route of the 1,212 touched nets, every other wire kept, counted 2,853,304
+# markers at the end of its first pass and then crashed (checkConnectivity
+# break on net scan_in[51], segmentation fault), so the layout goes to GDS
+# as detailed routing left it (runs/top_layout3.rst, section 7).
+set eco_repair 0
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
@@ -106,6 +115,11 @@ puts "eco: [llength $marker_nets] nets carry routing markers, in [dict size $mar
 
 set timing_met [expr {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0 && \
   [sta::max_slew_violation_count] == 0}]
+if {!$eco_repair} {
+  puts "eco: repair off, database copied unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
 if {$timing_met && [llength $marker_nets] == 0} {
   puts "eco: timing met and no marker, database copied unchanged"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
