@@ -55,6 +55,7 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-25  distinct_filter   global rt (3i') -322.2    -3107.2  -7.0    0         n/a    n/r        top_layout3.rst (no repair)
 2026-12-25  distinct_filter   route (3i)      -377.5    -7115.4  -27.4   n/a       119    9,405      top_layout3.rst
 2026-12-25  distinct_filter   ECO (3i)        n/r       n/r      n/r     n/a       2.85M  n/r        top_layout3.rst (crashed)
+2026-12-25  distinct_filter   sign-off top3i  -377.5    -7115.4  -20.8   n/a       118    9,405      top_layout3.rst, top3i_excerpt.txt
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

@@ -337,3 +337,52 @@ converged; this one, with 1,212 touched nets, did not, and the cause was
 not found in this session. The ECO stage now passes the routed database
 on unchanged (eco.tcl, eco_repair 0), so that the third layout reaches
 GDS and a whole sign-off run as detailed routing left it.
+
+8. Whole Sign-off Run top3i
+===========================
+
+The finish stage (fill, GDS merged with the partitions' GDS) took 260 s
+on the route's database. ``signoff run signoff/distinct_filter.toml
+--record`` then ran every check (about 24 minutes, DRC the longest at
+1,420 s); its verdict lines and failing items are in runs/top3i_excerpt.txt.
+
+.. code-block:: text
+
+   SIGNOFF FAIL distinct_filter (not signed off): 22 passed; failed:
+   routing, drc, lvs, slack, clocks, electrical, levels
+
+   slack        setup -377.5 ps slow (59 endpoints, 7.115 ns in all), the
+                counters' increments; -6.2 ps typical; shift-mode setup
+                -37.4 ps from core_rst_n; hold -20.8 ps fast (49), -16.4 ps
+                typical, -7.4 ps slow, on scan links into the receive FIFOs
+   electrical   288 slew pins at the slow corner (worst 0.880 ns), 1 cap pin
+   routing      118 violations, drc 11 markers, lvs 16 shorts: all in
+                x 19-30 um, y 166-182 um (the register block)
+   clocks       clock slew 108.6 ps at u_input.in_user[106]/CLK (13 pins,
+                typical corner); port skew passes
+   levels       verify_store: no run of its own has judged its current GDS
+   ir           passes, VDD 1.137%, VSS 1.010%, at the banks; power 76.5 mW
+
+Against the second layout's run (top2): IR, port skew and record now pass
+(the record written with --record), and routing, DRC and LVS have moved
+from bank 1's receive FIFO to the register block's corner. The IR pass is
+not a measure of the drop over the store: the verify store counted with
+only its Liberty power, since its own sign-off run judged an earlier GDS
+(the levels item), where top2 counted it at 125.2 mW of 202.3 mW.
+
+The project's flat timing on the final netlists with extracted parasitics
+(``make check-flat-timing``) read func setup -377.5 ps slow and hold
+-24.7 ps fast, and the row bus into u_bank1 at -104.3 ps (u_bank3
+-82.6 ps), the reset bus into u_bank1 at -65.5 ps and bank 1's result
+bus hold at -6.4 ps.
+
+What limits the third layout, read from these runs:
+
+* the register block's corner (x 0-52 um, y 160-190 um) is crowded: its
+  global route repair overflowed there, its clock leaves spread by over
+  100 ps once routed, its counters' increments miss setup by up to
+  377.5 ps, and all of the routing, DRC and LVS misses lie in it. More
+  room for the register block (a lower density or a larger share of the
+  west block), or a counter increment of fewer stages, is the next
+  change; neither was tried.
+* the ECO stage cannot yet reroute a repair on the top (section 7).
