@@ -27,6 +27,9 @@ bank4      fingerprint_bank  1e3b30f    slack (a pending row with nothing under 
 bank5      fingerprint_bank  1e3b30f    none: SIGNOFF PASS, record written
 store6     verify_store      see below  slack (-43.2 ps), electrical (pending rows with
                                         nothing under them), record; ir open
+store7     verify_store      109d3f2    none beyond the pending rows: SIGNOFF OPEN (ir,
+                                        slack -12.8 ps, electrical), record written
+bank6      fingerprint_bank  109d3f2    none: SIGNOFF PASS (27 checks), record written
 =========  ================  =========  ======================================================
 
 store4 and bank2 ran on the layouts of store3 and bank1, finished again with
@@ -120,6 +123,26 @@ verify-views, 1,989 s) repeated store4's routing counts and figures (setup
 -6.8 ps, hold +8.4 ps fast in its session) and wrote views byte for byte
 the same as before. Runs bank4, bank5 and store6 ran from a second checkout of the
 project with its own build folder, on the bank3 and store5 layouts.
+
+2.7 Runs on the Layouts That the Top Uses
+----------------------------------------
+The partitions' GDS in the build folder had been written again after the
+sign-off runs that judged them (store5, bank5), so each level was checked
+against the committed flow and judged again. The store's stages all read their
+inputs unchanged. The bank's ECO stage did not, because flow/lib/eco.tcl
+had changed after it ran, and ``make bank-views`` ran it again (2,948 s at
+8 threads): it wrote a routed database, netlist, LEF and Liberty views
+byte for byte the same as before (slow setup +4.4 ps, fast hold +3.8 ps in
+its session, 73 cells new or resized). The sign-off runs on these layouts
+gave the same figures as store5 and bank5:
+
+=========  =======================================================
+Run        Verdict
+=========  =======================================================
+store7     SIGNOFF OPEN, 24 passed; open ir (0.863%), slack
+           (-12.8 ps), electrical (19 scan-enable pins), about 6 min
+bank6      SIGNOFF PASS, 27 passed, setup +0.3 ps, hold +6.1 ps
+=========  =======================================================
 
 3. What Stays Open
 ==================

@@ -56,6 +56,10 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-25  distinct_filter   route (3i)      -377.5    -7115.4  -27.4   n/a       119    9,405      top_layout3.rst
 2026-12-25  distinct_filter   ECO (3i)        n/r       n/r      n/r     n/a       2.85M  n/r        top_layout3.rst (crashed)
 2026-12-25  distinct_filter   sign-off top3i  -377.5    -7115.4  -20.8   n/a       118    9,405      top_layout3.rst, top3i_excerpt.txt
+2026-12-25  verify_store      signoff store7  -12.8     -15.5    +12.2   0         0      1,815      partition_signoff.rst (record)
+2026-12-25  fingerprint_bank  ECO (again)     +4.4      0        +3.8    n/a       0      4,729      partition_signoff.rst
+2026-12-25  fingerprint_bank  signoff bank6   +0.3      0        +6.1    0         0      4,729      partition_signoff.rst (PASS, record)
+2026-12-25  distinct_filter   clock tree 3j   +22.8     0        +17.2   n/a       n/a    9,203      top_layout3.rst
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

@@ -12,11 +12,15 @@ set ::top_setup(core_margin)       1.08
 
 # Share of a block's rows that its synthesized cells fill, which leaves room
 # for the scan flops and for repair. It sets the east block width and the
-# AHB block's height. A taller AHB block at 30% eased its routing but spread
-# its counter and snapshot branches apart, which broke 3,550 hold checks at
-# the fast corner.
+# AHB block's height. At 45% the AHB block filled 85 to 95% of its rows
+# once the tree's hold repair had put 4,230 buffers between the counters and
+# their snapshot copies (attempt 3i, against 65 to 85% in the rest of the
+# west block), its routed clock leaves spread by over 100 ps, and every
+# routing, DRC and LVS miss of that layout lay in it. At 30% an earlier
+# attempt spread the counter and snapshot branches apart and broke 3,550
+# hold checks at the fast corner, before hold repair was called again.
 set ::top_setup(block_utilization) 0.45
-set ::top_setup(ahb_utilization)   0.45
+set ::top_setup(ahb_utilization)   0.38
 
 # Partition origins and mirror edges step by the M4 and M5 track pitch, so
 # that every copy's pins land on the top's tracks.

@@ -17,9 +17,9 @@ sign-off run top3i): the west block (input, hash, crossbar, skid queues,
 registers), the four banks and the verify store in the middle, and the east
 block (receive FIFOs, merge and spill output).
 
-**The design is not signed off.** fingerprint_bank signs off (run bank5,
-SIGNOFF PASS). verify_store is open only on the items listed in
-`signoff/pending` (store5). The top level's third layout, from the current
+**The design is not signed off.** fingerprint_bank signs off (run bank6,
+SIGNOFF PASS, on the layout that the top uses). verify_store is open only
+on the items listed in `signoff/pending` (store7). The top level's third layout, from the current
 RTL and bank5's views, went to GDS as detailed routing left it (its ECO
 stage crashed and is off) and through a whole `signoff run` (top3i): 22
 checks pass, among them IR, port skew and record; it fails setup by
@@ -40,10 +40,10 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | Placed timing, fingerprint_bank | WNS >= -47 ps | -17.4 ps at placement, -2.5 ps after the clock tree | bank place, cts |
 | Placed timing, verify_store | WNS >= -47 ps | -7.2 ps after the clock tree | store cts |
 | fingerprint_bank sign-off, setup / hold | >= 0 | +0.3 ps / +6.1 ps after the ECO with slew repair and a 10 ps setup target (bank3 before: -1.1 ps / +2.5 ps) | bank5 (commit 1e3b30f flow) |
-| fingerprint_bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed; record written | bank5 |
-| verify_store sign-off, setup / hold | >= 0 | -12.8 ps (2 endpoints) / +12.2 ps | store4, store5 |
-| verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store5 |
-| verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins (store5); met in store6, whose ECO then missed setup by 43.2 ps, so store5 stands | store5, store6 |
+| fingerprint_bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; record written (bank5 the same on the same layout, 26) | bank6 |
+| verify_store sign-off, setup / hold | >= 0 | -12.8 ps (2 endpoints) / +12.2 ps | store4, store5, store7 |
+| verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store5, store7 |
+| verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins (store5, store7); met in store6, whose ECO then missed setup by 43.2 ps, so store5's layout stands | store5, store6, store7 |
 | Top level, global route | 0 overflow | third layout: attempt 3i 0 overflow, 36.3% used, without repair (its repair's incremental route had stopped on GRT-0232, 1,250 tracks over in the register block's corner); attempt 3d 0 overflow, 33.9% of the routing resources used (second layout 38.9%), setup -359.5 ps on bank 1's static scan outputs, whose ports then moved; attempt 3e stopped in its hold repair; second layout: 0 overflow in 187 s, setup -62.2 ps, hold -4.2 ps fast | top grt (flow report, runs/top_layout3.rst) |
 | Top level, detailed route | 0 markers | third layout (3i, iterations 0 to 5, 4,899 s with reports at 12 threads): 119 markers, all in the register block's corner; first layout: 0 markers after 8,723 s; second layout, route C (stopped after iteration 5, as the flow now does): 267 markers, all in x 360 to 370, y 150 to 170 um (bank 1's receive FIFO), 6,559 s at 12 threads; routes A and B in runs/top_closure.rst | top route C (flow) |
 | Top level, final layout, slow setup / fast hold | >= 0 | third layout: -377.5 ps (59 endpoints, the counters' increments) / -20.8 ps (49 endpoints, scan links into the receive FIFOs); shift-mode setup -37.4 ps, hold -20.8 ps; no ECO (top3i); second layout: -63.0 ps (906 endpoints, crossbar queue reads) / -7.1 ps (7 endpoints); shift-mode hold -56.8 ps from scan_in[46]; no ECO | top2 |
