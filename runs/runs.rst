@@ -60,6 +60,9 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-25  fingerprint_bank  ECO (again)     +4.4      0        +3.8    n/a       0      4,729      partition_signoff.rst
 2026-12-25  fingerprint_bank  signoff bank6   +0.3      0        +6.1    0         0      4,729      partition_signoff.rst (PASS, record)
 2026-12-25  distinct_filter   clock tree 3j   +22.8     0        +17.2   n/a       n/a    9,203      top_layout3.rst
+2026-12-25  distinct_filter   global rt (3j)  -4.5      -11.5    -5.6    0         n/a    n/r        top_layout3.rst (no repair)
+2026-12-25  distinct_filter   route (3j)      -4.1      -4.1     -5.3    n/a       7      9,203      top_layout3.rst
+2026-12-25  distinct_filter   sign-off top3j  -4.1      -4.1     -5.1    n/a       7      9,203      top_layout3.rst, top3j_excerpt.txt
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

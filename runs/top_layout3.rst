@@ -386,3 +386,84 @@ What limits the third layout, read from these runs:
   west block), or a counter increment of fewer stages, is the next
   change; neither was tried.
 * the ECO stage cannot yet reroute a repair on the top (section 7).
+
+9. Attempt 3j: a Taller AHB Block
+=================================
+
+The cells of the AHB block, at the north end of the west block, filled 85
+to 95% of its rows on attempt 3i's clock tree database, against 65 to 85%
+in the rest of the west block (cell area in 8 um bins). Of the 24,429
+BUFx2 on that database, 4,230 stood in the block, most of them hold
+buffers between the free counter registers and their gated snapshot
+copies (464 on snapshot D pins, 347 on their scan inputs and some 2,500 on
+the gates in front of them). The AHB block's share of the rows went from
+45% to 38% (setup.tcl, ahb_utilization), which makes it 30.7 um tall
+instead of 25.9, and attempt 3j ran from the floorplan on the same RTL and
+partition views.
+
+.. code-block:: text
+
+                                 3i                    3j
+   AHB block bins (tree stage)   85 to 95% full        66 to 78% full
+   BUFx2 in the AHB block        4,230 of 24,429       1,440 of 21,674
+   top cells after the tree      65,952                63,160
+   tree stage, slow              setup +27.9, hold +23.3   setup +22.8, hold +24.5
+   tree stage, fast              hold +12.1            hold +17.2
+   global route, stage report    setup -322.2, hold -7.0   setup -4.5, hold -5.6
+   global route usage            36.3%, no overflow    33.2%, no overflow
+
+(ps; the stage reports route again at their own settings, placement
+estimates before global route)
+
+A second change was tried on attempt 3i's database before repair and left
+out. At the fast corner every gated branch came later than the free
+flops' mean (up to 30 ps), though the tree builder had balanced them
+within -15 to +30 ps at the slow corner. A scratch script moved each gate
+that was more than 10 ps late at the fast corner to a net one or more
+buffers higher in the free tree. With 9 gates moved, hold repair added
+20,529 cells against 20,654 without the move; with 17 gates moved (the
+counters' two among them), 20,977: three hash-lane gates that had not moved
+came 10 to 11 ps later once the moved gates hung on the upper tree nets. The hold repair's buffers are spread
+over the whole top: before repair, 12,925 endpoints were short of the
+20 ps margin at the fast corner, by 165.8 ns in all, the largest shares
+on the receive FIFOs' D pins (41.9 ns, the result buses from the banks),
+the input registers (35.7 ns) and the scan links of the crossbar queues
+(24.3 ns).
+
+Detailed routing, iterations 0 to 5 at 12 threads (4,346 s for
+detailed_route itself), and the whole sign-off run top3j on the layout as routed (the
+ECO stage still passing it on):
+
+.. code-block:: text
+
+   iteration    0       1      2      3    4   5
+   markers      20,276  4,989  4,498  236  13  7     (3i: 33,128 ... 119)
+
+   extracted, slow   setup -4.1 ps (1 endpoint), hold -1.2 ps
+   extracted, fast   setup +215.3 ps, hold -5.3 ps (TNS -99.1 ps)
+
+   SIGNOFF FAIL distinct_filter (not signed off): 22 passed; failed: drc,
+   slack, clocks, electrical; open: routing, lvs, levels
+
+   slack        setup -4.1 ps slow (1 endpoint), counters' increment[22]
+                to count_low[179]; hold -5.1 ps fast (25), -4.2 ps typical,
+                -1.2 ps slow, snapshot copies and scan links
+   electrical   61 slew pins at the slow corner, worst _55436_/B 0.655 ns
+   routing      7 markers, lvs 1 short, at x 367-369, y 162-164 um
+                (east block, bank 1's receive FIFOs); drc passes on its rules
+   clocks       port skew 53.7 ps against 46.9 at the slow corner
+                (u_merge.g_lane[2]'s port registers, 192 of 924 over);
+                clock slew 101.2 ps at 19 pins (typical corner)
+   ir           passes, VDD 1.910%, VSS 1.558%, at the verify store, with
+                the store's own power (201.3 mW in all)
+   levels       the store's own run is OPEN on its pending items
+   drc          fails only on its pending row, which no longer has a miss
+
+The drc check's only fail was the row left from top3i; signoff/pending now
+holds top3j's figures. Against top3i, setup went from -377.5 to -4.1 ps
+and the routing, DRC and LVS misses from the register block's corner
+(118 violations, 11 DRC markers, 16 shorts) to one spot with 7 markers and
+1 short. Port skew, which passed on top3i, fails at the slow corner only:
+the tree stage balances the port registers' leaves at placement
+estimates (late_leaves.tcl), and the routed clock wires left the merge
+lanes' port leaves 54 ps early.

@@ -12,22 +12,22 @@ and AHB-Lite registers on a 500 MHz fabric clock.
 
 ![Top level at GDS](runs/top3_final.png)
 
-The picture shows the top level's third layout at GDS (attempt 3i,
-sign-off run top3i): the west block (input, hash, crossbar, skid queues,
-registers), the four banks and the verify store in the middle, and the east
-block (receive FIFOs, merge and spill output).
+The picture shows the top level's third layout at GDS as detailed routing
+left it (attempt 3j, sign-off run top3j): the west block (input, hash,
+crossbar, skid queues, and the AHB block at its north end), the four banks
+and the verify store in the middle, and the east block (receive FIFOs,
+merge and spill output).
 
 **The design is not signed off.** fingerprint_bank signs off (run bank6,
 SIGNOFF PASS, on the layout that the top uses). verify_store is open only
-on the items listed in `signoff/pending` (store7). The top level's third layout, from the current
-RTL and bank5's views, went to GDS as detailed routing left it (its ECO
-stage crashed and is off) and through a whole `signoff run` (top3i): 22
-checks pass, among them IR, port skew and record; it fails setup by
-377.5 ps on the register block's counters, hold by 20.8 ps, slew, clock
-slew at 13 pins, and routing, DRC and LVS in the register block's corner,
-and levels (the store's own run judged an earlier GDS of it)
-(runs/top_layout3.rst, runs/top3i_excerpt.txt). The second layout's run
-(top2) is in runs/top_closure.rst. RTL freeze is not declared.
+on the items listed in `signoff/pending` (store7). The top level's third
+layout, from the current RTL and the partitions' views, went to GDS with a
+taller AHB block (attempt 3j) and through a whole `signoff run` (top3j):
+22 checks pass, IR among them with the store's own power; it misses setup
+by 4.1 ps and hold by 5.1 ps, slew at 61 pins, port skew at the slow
+corner and clock slew at 19 pins, and routing and LVS at one spot of 7
+markers; levels stays open while the store is open (runs/top_layout3.rst,
+section 9, and runs/top3j_excerpt.txt). RTL freeze is not declared.
 
 ## Targets and measured results
 
@@ -36,7 +36,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | third layout: -266.4 ps at placement (unsized counter carry chain), +27.9 ps after the clock tree with hold +23.3 ps slow and +12.1 ps fast (attempt 3i, hold repair called again); +29.4 ps with hold -39.4 ps slow and -50.3 ps fast (attempt 3h; -105.9 / -91.2 ps on the input registers before their hold delay was built, 3e); second layout: -158.4 ps, then -6.5 ps after the clock tree | top place, cts (flow reports, runs/top_layout3.rst, runs/top_closure.rst) |
+| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | third layout, attempt 3j: -166.7 ps at placement, +22.8 ps after the clock tree with hold +24.5 ps slow and +17.2 ps fast; attempt 3i: +27.9 ps after the tree; second layout: -6.5 ps after the tree | top place, cts (flow reports, runs/top_layout3.rst, runs/top_closure.rst) |
 | Placed timing, fingerprint_bank | WNS >= -47 ps | -17.4 ps at placement, -2.5 ps after the clock tree | bank place, cts |
 | Placed timing, verify_store | WNS >= -47 ps | -7.2 ps after the clock tree | store cts |
 | fingerprint_bank sign-off, setup / hold | >= 0 | +0.3 ps / +6.1 ps after the ECO with slew repair and a 10 ps setup target (bank3 before: -1.1 ps / +2.5 ps) | bank5 (commit 1e3b30f flow) |
@@ -44,21 +44,21 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | verify_store sign-off, setup / hold | >= 0 | -12.8 ps (2 endpoints) / +12.2 ps | store4, store5, store7 |
 | verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store5, store7 |
 | verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins (store5, store7); met in store6, whose ECO then missed setup by 43.2 ps, so store5's layout stands | store5, store6, store7 |
-| Top level, global route | 0 overflow | third layout: attempt 3i 0 overflow, 36.3% used, without repair (its repair's incremental route had stopped on GRT-0232, 1,250 tracks over in the register block's corner); attempt 3d 0 overflow, 33.9% of the routing resources used (second layout 38.9%), setup -359.5 ps on bank 1's static scan outputs, whose ports then moved; attempt 3e stopped in its hold repair; second layout: 0 overflow in 187 s, setup -62.2 ps, hold -4.2 ps fast | top grt (flow report, runs/top_layout3.rst) |
-| Top level, detailed route | 0 markers | third layout (3i, iterations 0 to 5, 4,899 s with reports at 12 threads): 119 markers, all in the register block's corner; first layout: 0 markers after 8,723 s; second layout, route C (stopped after iteration 5, as the flow now does): 267 markers, all in x 360 to 370, y 150 to 170 um (bank 1's receive FIFO), 6,559 s at 12 threads; routes A and B in runs/top_closure.rst | top route C (flow) |
-| Top level, final layout, slow setup / fast hold | >= 0 | third layout: -377.5 ps (59 endpoints, the counters' increments) / -20.8 ps (49 endpoints, scan links into the receive FIFOs); shift-mode setup -37.4 ps, hold -20.8 ps; no ECO (top3i); second layout: -63.0 ps (906 endpoints, crossbar queue reads) / -7.1 ps (7 endpoints); shift-mode hold -56.8 ps from scan_in[46]; no ECO | top2 |
-| Top level, whole sign-off run | pass | third layout: 22 checks pass (IR VDD 1.137% / VSS 1.010%, read with the store at its Liberty power only; port skew; record written); fails routing (118), DRC (11 markers), LVS (16 shorts), slack, clocks (clock slew 108.6 ps at 13 pins), electrical (288 slew pins), levels (top3i, runs/top3i_excerpt.txt); second layout: 21 checks pass (structure, crossings, macros, equivalence, bench, coverage, mutants, gatesim, power and others); fails routing, DRC and LVS (267 markers, 28 shorts, one spot), IR (VDD 2.67%, VSS 3.27% against 2.25), slack, clocks (port skew 57.8 ps against 46.9; clock slew 68.2 ps at one pin), electrical (74 slew pins, worst 0.476 ns), record; levels open. First layout: runs/top_signoff.rst | top3i (build/signoff/distinct_filter); top2 (log build/signoff_runs/top2.log) |
+| Top level, global route | 0 overflow | third layout, attempt 3j: 0 overflow, 33.2% of the resources used, setup -4.5 ps, hold -5.6 ps fast (stage report; 3i: 36.3%, setup -322.2 ps); global routing does not repair (route.mk) | top grt (flow report, runs/top_layout3.rst) |
+| Top level, detailed route | 0 markers | third layout, attempt 3j: 7 markers after iteration 5 (4,346 s at 12 threads), all at x 367 to 369, y 162 to 164 um (attempt 3i: 119, all in the register block's corner); first layout: 0 markers after 8,723 s | top route (flow) |
+| Top level, final layout, slow setup / fast hold | >= 0 | third layout, attempt 3j as routed: -4.1 ps (1 endpoint, the counters' increment) / -5.1 ps (25 endpoints, snapshot copies and scan links), shift mode the same (top3j); attempt 3i: -377.5 / -20.8 ps (top3i); second layout: -63.0 / -7.1 ps (top2) | top3j |
+| Top level, whole sign-off run | pass | third layout, attempt 3j as routed: 22 checks pass, IR among them (VDD 1.910%, VSS 1.558% at the verify store, 201.3 mW in all); fails slack, electrical (61 slew pins, worst 0.655 ns), clocks (port skew 53.7 ps against 46.9 at the slow corner; clock slew 101.2 ps at 19 pins, typical corner) and drc (only on a pending row left from top3i, its rules all pass); open routing (7 markers), LVS (1 short), levels (the store is open); top3i: 22 pass, 118 routing violations, 11 DRC markers, 16 shorts (runs/top3j_excerpt.txt, runs/top3i_excerpt.txt) | top3j (build/signoff/distinct_filter) |
 | Sustained rows per cycle, 1,024 random keys | >= 3.0 | 3.28 at depth 8, 3.280 at depth 24 | bench4; `make sustained` |
 | Verify round trip | <= 8 cycles | 5 cycles at each of u_bank0..u_bank3 | `make round-trip` |
 | Bench runs | 12 of 12 | 12 of 12 pass | bench4 |
 | Coverage, lines / branches | >= 90% | 100% / 100% | tb_top_bytes |
 | Mutants, top level (all / control) | 85% / 70% | 93.3% / 100% | tb_top_bytes |
 | Mutants, verify_store level | 85% | 93.3% / 100% control with the store-level bench (extra bench, which does not count at a release) | store_tb_mut, store5 |
-| Scan shift, every level | every chain flushed | 10 chains (bank), 3 chains (store), and the top's 56 chains on the third layout's final netlist with the partitions': 40,876 of 40,876 scan flops flushed, longest chain 990 flops (top2: 40,875 of 40,875) | `make check-scan` after top3i |
-| IR drop summed over the levels | <= 3% | top2: top 3.271% + bank 0.503% = 3.774%; + store 0.863% = 4.134%; not run on top3i, whose top figure leaves out the store's power | `make check-ir` after top2 |
-| Flat timing and clock arrival across the levels | >= 0; buses within the plan; 30 ps across each bus | third layout (top3i, bank5, and the store netlist of its own run of 2026-12-24): func setup -377.5 ps, hold -24.7 ps fast; shift setup -37.4 ps, hold -6.6 ps; 4 bus misses (row at u_bank1 -104.3 ps and u_bank3 -82.6, reset at u_bank1 -65.5, result hold at u_bank1 -6.4); 2 bus clock offsets over 30 ps at the slow corner (reset -46.7 ps and control -31.8 ps at u_bank0), none fast (logs build/checks/top3i); top2 with the bank3 and store5 layouts: func setup -113.2 ps (into u_bank3's row FIFO push), hold -5.7 ps fast; shift hold -5.4 ps; 7 bus misses; 17 (slow) and 14 (fast) bus clock offsets over 30 ps, worst -176.1 ps on bank 1's row bus | `make check-flat-timing`, `make check-clock-levels` (logs build/checks/top2_flat) |
+| Scan shift, every level | every chain flushed | 10 chains (bank), 3 chains (store), and the top's 56 chains on attempt 3j's final netlist with the partitions': 40,876 of 40,876 scan flops flushed, longest chain 990 flops | `make check-scan` after top3j |
+| IR drop summed over the levels | <= 3% | top 1.910% + bank 0.504% = 2.413%; top 1.910% + store 0.863% = 2.773% (top3j, bank6, store7); top2: 3.774% and 4.134% | `make check-ir` after top3j |
+| Flat timing and clock arrival across the levels | >= 0; buses within the plan; 30 ps across each bus | attempt 3j (top3j, bank6, store7 netlists and parasitics): func setup -42.0 ps on the row bus into u_bank1 (bank share 269.0 of 235 ps), hold -5.8 ps fast; shift hold -3.7 ps; row bus into u_bank3 over its share (242.7 of 235 ps); 8 bus clock offsets over 30 ps at the slow corner (worst -53.0 ps, result at u_bank2) and 3 at the fast (worst +45.8 ps); top3i: -377.5 ps, 4 bus misses, 2 and 0 offsets; top2: -113.2 ps, 7 bus misses, 17 and 14 offsets (logs build/checks/top3j) | `make check-flat-timing`, `make check-clock-levels` |
 | SLVT share | <= 32% | 0% (LVT only) | `make check-slvt` |
-| M7 reservation | one third free | 2,054 of 6,150 tracks (33.4%) | `make check-m7` |
+| M7 reservation | one third free | 1,984 of 5,880 tracks (33.74%) on attempt 3j's final layout | `make check-m7` |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% at placement | `make check-floorplan` |
 | Landing checks | pass | `.ci/run` passed from a clean clone of commit 44c5052 in about 18 minutes at NUM_CORES=4, with an empty HOME (function checks, coverage and mutants, bank placement, early runs, floorplan check) | `.ci/run` |
 | REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
@@ -72,41 +72,31 @@ Murphi models of the bank protocol and pipeline (`make model`); the full RTL
 at REPLAY_DEPTH 8, with the top's placed timing inside 5% of the period; the
 testbench (12 of 12 runs), reference model, coverage and top-level mutants,
 now in CI; both partitions through detailed routing, ECO, GDS and views, with
-whole sign-off runs, the bank signed off (bank5); the top's second layout
-through GDS and a whole sign-off run (top2); the project's own target checks.
+whole sign-off runs, the bank signed off (bank6); the top's third layout
+through GDS and a whole sign-off run (top3j); the IR sum over the levels;
+the project's own target checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top level, third layout (attempt 3i, run top3i), at GDS as detailed
-  routing left it: setup -377.5 ps on the register block's counters, whose
-  routed clock leaves spread by over 100 ps in a crowded corner (x 0-52,
-  y 160-190 um) where all its 118 routing violations, 11 DRC markers and
-  16 shorts also lie; hold -20.8 ps on scan links into the receive FIFOs;
-  288 slew pins; clock slew at 13 pins. Global routing no longer repairs,
-  since its repair overflowed that corner; the ECO stage repaired setup to
-  -25.6 ps and hold to its margin but crashed in its reroute (2.85 million
-  markers after one pass) and is off. The IR check passes, but read the
-  store at its Liberty power only, since the store's own run judged an
-  earlier GDS of it; the grid over the store read 1.92% / 1.57% in a
-  floorplan estimate with top2's power (runs/top_layout3.rst, sections
-  6 to 8).
-- Top level, second layout (run top2): routing, DRC and LVS fail in one
-  spot of the east block beside bank 1's receive FIFO (267 markers, 28
-  shorts); IR drop 2.67% / 3.27% at the verify store against 2.25%; setup
-  -63.0 ps, hold -7.1 ps fast and -56.8 ps in shift mode; port skew 57.8 ps
-  against 46.9; 74 slew pins; flat timing -113.2 ps on bank 3's row bus and
-  bank clock offsets up to 176 ps across the buses. The ECO stage has not
-  completed on it. The
-  likely fixes for the next layout are in runs/top_closure.rst (room or
-  shorter scan links in the east block, top straps over the store, port
-  register leaves in the tree). RTL freeze is not declared.
-- verify_store setup -12.8 ps at the slow corner, slew on 19 scan-enable
-  pins, and IR drop 0.863% (store5).
+- Top level, third layout (attempt 3j, run top3j), at GDS as detailed
+  routing left it: setup -4.1 ps on one counter increment, hold -5.1 ps at
+  the fast corner (25 endpoints), 61 slew pins, and 7 routing markers with
+  1 short beside bank 1's receive FIFOs. Port skew at the slow corner
+  (53.7 ps against 46.9, the merge lanes' port registers) and clock slew
+  at 19 pins of the input registers. The ECO stage reroutes every signal
+  net after its repair (runs/top_layout3.rst, section 9).
+- Flat timing: the row bus into u_bank1 misses setup by 42.0 ps and takes
+  269.0 of its 235 ps inside the bank; 8 bus clock offsets over 30 ps at
+  the slow corner and 3 at the fast.
+- verify_store setup -12.8 ps at the slow corner (an input port straight
+  into lane 3's clock gate), slew on 19 scan-enable pins, and IR drop
+  0.863% (store7). The top's levels check stays open until the store passes.
 - verify_store-level mutants pass only with the store-level extra bench,
   which the sign-off command does not count at a release; mutants 1 and 15
   survive it.
 - A transfer driven while hresetn is low (outside AHB-Lite) is held and
   completed after the reset; `make ahb-in-reset` shows it.
+- RTL freeze is not declared.
 
 ## Tools
 
