@@ -63,6 +63,7 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-25  distinct_filter   global rt (3j)  -4.5      -11.5    -5.6    0         n/a    n/r        top_layout3.rst (no repair)
 2026-12-25  distinct_filter   route (3j)      -4.1      -4.1     -5.3    n/a       7      9,203      top_layout3.rst
 2026-12-25  distinct_filter   sign-off top3j  -4.1      -4.1     -5.1    n/a       7      9,203      top_layout3.rst, top3j_excerpt.txt
+2026-12-25  distinct_filter   ECO (3j)        -2,508.5  -193604  -3.5    n/a       2,161  n/r        top_layout3.rst (not kept)
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

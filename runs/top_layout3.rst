@@ -467,3 +467,27 @@ and the routing, DRC and LVS misses from the register block's corner
 the tree stage balances the port registers' leaves at placement
 estimates (late_leaves.tcl), and the routed clock wires left the merge
 lanes' port leaves 54 ps early.
+
+The ECO stage was then run on this routed database with a change that was
+not kept: every signal net rerouted from its global route after the
+repair, instead of the touched nets alone with the other wires kept (the
+way that had crashed on attempt 3i), and the cells round the markers
+spread by a site on each side. Its repair worked, its reroute did not
+(7,367 s for the stage):
+
+.. code-block:: text
+
+   before   slow setup -4.1 ps, hold -4.6 ps; fast hold -22.3 ps; 61 slew misses
+   repair   105 slew and 1 capacitance misses: 58 resized, 20 buffers;
+            6 setup endpoints: 4 resized, 3 pin swaps; 458 hold endpoints,
+            463 buffers; 545 cells new or resized, 1,538 cells spread
+   reroute  markers 24,123  6,694  6,567  2,472  2,168  2,161 (iterations 0 to 5)
+            all but one in x 350-400, y 150-200 um, where the 1,538 cells
+            were spread (920 Lef58EolKeepOut, 575 Short, 221 cut spacing)
+   after    slow setup -2,508.5 ps, fast setup -1,689.1 ps, 382 slew misses
+
+The spread padded every cell of the marker bins and their neighbours in
+the east block's densest part, and the reroute could not clear that area;
+elsewhere it routed clean. The ECO stage was set back to pass the routed
+database on (eco.tcl as committed), the finish stage ran again, and top3j
+stands. A reroute of every net without the spread was not tried.

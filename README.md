@@ -60,7 +60,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | SLVT share | <= 32% | 0% (LVT only) | `make check-slvt` |
 | M7 reservation | one third free | 1,984 of 5,880 tracks (33.74%) on attempt 3j's final layout | `make check-m7` |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% at placement | `make check-floorplan` |
-| Landing checks | pass | `.ci/run` passed from a clean clone of commit 44c5052 in about 18 minutes at NUM_CORES=4, with an empty HOME (function checks, coverage and mutants, bank placement, early runs, floorplan check) | `.ci/run` |
+| Landing checks | pass | `.ci/run` passed from a clean clone of commit 18f0925 in about 20 minutes at NUM_CORES=3, with an empty HOME (function checks, coverage and mutants, bank placement, early runs, floorplan check) | `.ci/run` |
 | REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
 
 ![fingerprint_bank at GDS](runs/bank_final.png)
@@ -83,8 +83,10 @@ Open, each with its figure in `signoff/pending`:
   the fast corner (25 endpoints), 61 slew pins, and 7 routing markers with
   1 short beside bank 1's receive FIFOs. Port skew at the slow corner
   (53.7 ps against 46.9, the merge lanes' port registers) and clock slew
-  at 19 pins of the input registers. The ECO stage reroutes every signal
-  net after its repair (runs/top_layout3.rst, section 9).
+  at 19 pins of the input registers. The ECO stage passes the routed
+  database on: on attempt 3j its repair met setup and hold, but its reroute
+  of every net, with the cells round the markers spread, left 2,161 markers
+  where they were spread (runs/top_layout3.rst, section 9).
 - Flat timing: the row bus into u_bank1 misses setup by 42.0 ps and takes
   269.0 of its 235 ps inside the bank; 8 bus clock offsets over 30 ps at
   the slow corner and 3 at the fast.
