@@ -144,6 +144,64 @@ store7     SIGNOFF OPEN, 24 passed; open ir (0.863%), slack
 bank6      SIGNOFF PASS, 27 passed, setup +0.3 ps, hold +6.1 ps
 =========  =======================================================
 
+2.8 Store Trial With Denser Straps (store8)
+-------------------------------------------
+store7's three open items were worked on in a second checkout of the
+project with a build folder of its own, so that the main build kept store7
+for the top. The trial is not on this branch's flow: its changes are
+described here, and store7 stands.
+
+Changes tried, each from a store7 report:
+
+* IR (0.863% VDD, 0.831% VSS): the 28 nodes over 0.75% lay at two spots,
+  the rows that start beside the halo of lanes 1 and 3 inner macro pairs
+  (x 45.5 um), where each register file's clock buffer (BUFx12) stands and
+  the nearest M5 strap was 4.65 um along the M1/M2 rail (the core's pairs
+  are cut by the macros). A second set of M5 pairs at the half pitch
+  (pdn.tcl), with the M5 pins kept off both sets (floorplan.tcl).
+* Slew (19 scan-enable pins at 0.3315 ns): SLEW_MARGIN 20 for the store's
+  repair (config.mk).
+* Setup at lane 3's input gate (-12.8 ps): the placer had put the port
+  buffer of vreq3_valid 32 um from its pin, so the port's driver charged
+  that wire (7.3 fF, 22.9 ps); lanes 0 to 2 met with +5.8 to +10.8 ps.
+  Each vreq valid port's buffer was placed at the end of the row nearest
+  its pin before the tree (clock.tcl).
+* The ECO's setup repair crashed (signal 11 in Resizer::stitchTrees, from
+  the buffer removal move) and ran again with buffer removal skipped.
+
+An RTL change was tried first and set back: lane input registers loaded
+through an enable instead of the input clock gate. They joined the free
+tree, which the balance left 23.1 ps before the mean at the tree stage, and
+the route stage read setup -30.1 ps (TNS -3,287.6 ps) on the input key
+registers, against -3.3 ps with the gate.
+
+Results (stage reports, slow corner; sign-off run with ``--only
+ir,slack,electrical,clocks``):
+
+.. code-block:: text
+
+                       store7               store8
+   global route        setup -10.1 ps       setup -9.5 ps
+   detailed route      setup -3.3, hold +2.7 fast    setup -12.3, hold +6.2 fast
+   ECO stage           setup -3.2 ps        setup -53.6 ps (TNS -273.2)
+   sign-off ir         0.863% / 0.831%      passes (nothing under the rows)
+   sign-off slew       19 pins, 0.3315 ns   passes (nothing under the rows)
+   sign-off clocks     passes               passes
+   sign-off slack      -12.8 ps, lane 3     -53.6 ps, u_lane1.compare_key[57]
+                       input gate           to lane 1 way 0 register file wen_in;
+                                            the input gate paths met
+
+The ECO resized 13 cells for setup (-12.0 to -1.4 ps in its session) and
+added 3 hold buffers, then routed every signal net again; after that
+reroute the write-enable path of lane 1's first register file, which
+carries about 260 ps of hold buffers from the earlier stages for the
+macro's 50 ps input hold, read -53.6 ps, with 104 to 126 ps edges on two
+of its nets. store7's ECO had left the same path at -2.6 ps. The denser
+straps and the slew margin did what they were for; the setup of the
+store's write-enable and input-port paths, each of which carries both a
+long hold delay and a setup limit, moves by tens of ps from one reroute
+to the next, and stays open.
+
 3. What Stays Open
 ==================
 

@@ -491,3 +491,80 @@ the east block's densest part, and the reroute could not clear that area;
 elsewhere it routed clean. The ECO stage was set back to pass the routed
 database on (eco.tcl as committed), the finish stage ran again, and top3j
 stands. A reroute of every net without the spread was not tried.
+
+10. ECO Reroute Trial, Clock Estimates, and Attempt 3k
+======================================================
+
+**ECO with the untouched wires kept.** Attempt 3i's ECO had kept the
+wires of every net that it did not touch and crashed after 2,853,304
+markers: its log shows the router reading 697,858 guides and assigning
+tracks to 302,951 vertical wires, that is every net, on top of their
+existing wires. The trial on attempt 3j's routed database (scratch
+folder, 6 threads) repeated that ECO's repair (105 slew misses, 6 setup
+and 458 hold endpoints: 545 cells new or resized, no cell spread) and,
+before detailed routing, cleared the guides of the 63,303 nets that kept
+their wires, so that only the 1,107 touched nets had guides (11,302
+guides; track assignment 4,518 vertical and 3,742 horizontal wires). The
+first pass counted 0 markers at 20% and 1,403,898 at 50%, and was
+stopped. The router does not keep, in a session of its own, the wires of
+a database that it did not route, so the top's ECO stage stays off
+(eco.tcl, eco_repair 0), and the repairs move to the global route.
+
+**Clock arrival: estimates against extraction.** Attempt 3j's final
+database was timed at the slow corner with the extracted parasitics and
+then with placement estimates at five clock wire RC settings (scratch
+script; all top registers, each figure the group's mean offset of the
+estimate from the extraction, after the means of both are taken out, ps):
+
+.. code-block:: text
+
+   clock wire RC        mean est./ext.   rms   east block groups       west block groups
+   stock (M5)           582.7 / 539.9    29.5  u_merge lanes +39..+49,  u_input -18,
+                                               u_spill +46,            u_crossbar -25,
+                                               g_receive +35..+41      u_hash -17
+   C x 0.8              541.8 / 539.9    26.2  +33..+42                -16..-23
+   C x 0.7              520.7 / 539.9    24.4  +30..+39                -16..-21
+   C x 0.6              499.8 / 539.9    22.9  +27..+36                -15..-20
+   R x 0.7, C x 0.7     487.7 / 539.9    22.4  +26..+36                -16..-19
+
+Scaling the clock wire RC moves the mean but leaves most of the split
+between the blocks: the estimates put the east block's registers some 40
+ps later against the west's than extraction does. The global route's
+estimates (the stage's own session) did the same (register mean 612.0 ps,
+the merge lanes' port registers within 12.4 ps of it, and the spill and
+lane 3 leaves up to 102 ps late), so the port registers cannot be set on
+the global route either. The tree stage's gate targets on attempt 3j,
+against sign-off:
+
+.. code-block:: text
+
+   port register group    tree stage   sign-off   difference   (ps, from the mean)
+   u_merge lane 0 gate    -9.7         -50        40
+   u_merge lane 2 gate    -8.3         -52        44
+   u_merge lane 1 gate    +69.1        +25        44
+   u_merge lane 3 gate    +99.0        +44        55
+   u_spill record gate    +79.6        +25        55
+   u_input gate           -2.5         -14        11
+
+**Attempt 3k** runs from the clock tree stage on attempt 3j's placement,
+with these changes:
+
+* late_leaves.tcl aims the port registers of the east block 45 ps after
+  the estimated register mean and those of the west 10 ps after it
+  (port_bias), from the table above.
+* long_leaves.tcl splits a leaf whose flops span more than 60 um: attempt
+  3j's clock edge miss (101.2 ps at 19 pins, typical corner) was one leaf
+  of the input register's gate with 20 flops from y 3 to 164 um; on the
+  tree stage it became four leaves.
+* grt_repair.tcl repairs slew, setup and hold on the global route, as the
+  stock stage would, with its incremental routes allowing congestion. Run
+  on attempt 3j's clock tree database in a scratch folder (1,169 s for the
+  whole stage at 6 threads): slew misses 6 to 3, slow setup -40.9 to +22.9
+  ps, fast hold -6.6 to +8.9 ps (the flow's constraints, which also time the
+  scan paths at the functional period). Design rules: 104 nets at the
+  20% margin, 31 resized, 21 buffers; setup: 49 endpoints, 95 resized, 9
+  buffers, 8 pin swaps, 1 clone; hold: 722 endpoints short of the 20 ps
+  margin, 19 buffers, 20 endpoints left short of it. Neither incremental
+  route reported overflow (no congestion report written, no GRT-0232).
+* Detailed routing runs iterations 0 to 9 instead of 0 to 5, for the spot
+  that kept attempt 3j's 7 markers.

@@ -312,6 +312,7 @@ foreach name $::partition_clock_pins {
   }
 }
 
+source [file join [file dirname [info script]] long_leaves.tcl]
 source [file join [file dirname [info script]] late_leaves.tcl]
 detailed_placement
 estimate_parasitics -placement

@@ -44,7 +44,14 @@ set spread_markers 0
 # route of the 1,212 touched nets, every other wire kept, counted 2,853,304
 # markers at the end of its first pass and then crashed (checkConnectivity
 # break on net scan_in[51], segmentation fault), so the layout goes to GDS
-# as detailed routing left it (runs/top_layout3.rst, section 7).
+# as detailed routing left it (runs/top_layout3.rst, section 7). On attempt
+# 3j the same repair (545 cells new or resized) with the guides of the
+# 63,303 untouched nets cleared, so that track assignment took only the
+# 1,107 touched nets (4,518 and 3,742 wires), still counted 1,403,898
+# markers half way through the first pass and was stopped (section 10):
+# this router does not keep the wires of a database that it did not route
+# in the same session. Setup, hold, slew and the port registers' clock are
+# therefore repaired on the global route (grt_repair.tcl).
 set eco_repair 0
 
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -23,6 +23,26 @@ set late_limit 40.0
 # port register is fed again, or delayed, beyond port_limit instead.
 set port_limit 15.0
 
+# The tree stage judges the port registers at placement estimates, which on
+# attempt 3j set the port registers of the east block late against those
+# of the west by some 45 ps more than extraction did. Each port register
+# group and its target, against the register mean, at this stage and at
+# sign-off (run top3j, slow corner, ps):
+#
+#   group                 here     sign-off   difference
+#   u_merge lane 0 gate   -9.7     -50         40
+#   u_merge lane 2 gate   -8.3     -52         44
+#   u_merge lane 1 gate   +69.1    +25         44
+#   u_merge lane 3 gate   +99.0    +44         55
+#   u_spill record gate   +79.6    +25         55
+#   u_input gate          -2.5     -14         11
+#
+# The merge lanes' early gates missed sign-off's 46.9 ps (53.7 ps). Port
+# registers in the east block are therefore aimed port_bias(east) after the
+# estimated mean, and those in the west port_bias(west) after it, so that
+# the routed tree brings both to the mean.
+array set port_bias {west 10.0 middle 0.0 east 45.0}
+
 proc free_tree {root_net} {
   set nets {}
   set pending {}
@@ -97,6 +117,15 @@ if {[dict size $port_flops] == 0} {
 }
 
 # Sourced inside a procedure, so the limits and the set are passed in.
+proc is_port_leaf {pins port_flops} {
+  foreach pin $pins {
+    if {[dict exists $port_flops [get_full_name [get_cells -of_objects [get_pins $pin]]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc leaf_limit {pins port_flops port_limit late_limit} {
   foreach pin $pins {
     if {[dict exists $port_flops [get_full_name [get_cells -of_objects [get_pins $pin]]]]} {
@@ -122,28 +151,32 @@ foreach leaf $leaves {
   set load_pin [$inst getName]/A
 
   set limit [leaf_limit $pins $port_flops $port_limit $late_limit]
+  set leaf_target $target
+  if {[is_port_leaf $pins $port_flops]} {
+    set leaf_target [expr {$target + $port_bias([block_side $leaf_x])}]
+  }
 
   # early leaves take delay buffers alone
-  if {$target - $sinks > $limit} {
+  if {$leaf_target - $sinks > $limit} {
     set delays 0
-    set early [expr {$target - $sinks}]
+    set early [expr {$leaf_target - $sinks}]
     while {$early > $tolerance && $delays < 10} {
       insert_buffer -load_pins [list $load_pin] -buffer_cell $delay_cell -location [list $leaf_x $leaf_y] \
         -buffer_name clock_early_delay_${delayed}_$delays -net_name clock_early_delay_${delayed}_$delays
       estimate_parasitics -placement
-      set early [expr {$target - [mean_arrival $pins]}]
+      set early [expr {$leaf_target - [mean_arrival $pins]}]
       incr delays
     }
     puts [format "clock: leaf %s at (%.1f, %.1f) from %.1f to %.1f ps against %.1f, %d delay buffers" \
-      [$inst getName] $leaf_x $leaf_y $sinks [mean_arrival $pins] $target $delays]
+      [$inst getName] $leaf_x $leaf_y $sinks [mean_arrival $pins] $leaf_target $delays]
     incr delayed
     continue
   }
-  if {$sinks - $target <= $limit} {
+  if {$sinks - $leaf_target <= $limit} {
     continue
   }
   set input_arrival [pin_arrival [$inst getName]/A]
-  set want [expr {$input_arrival - ($sinks - $target)}]
+  set want [expr {$input_arrival - ($sinks - $leaf_target)}]
 
   # taps of the free tree in the leaf's block, none of them a leaf
   set best ""
@@ -180,17 +213,17 @@ foreach leaf $leaves {
     incr index
   }
   estimate_parasitics -placement
-  set early [expr {$target - [mean_arrival $pins]}]
+  set early [expr {$leaf_target - [mean_arrival $pins]}]
   set delays 0
   while {$early > $tolerance && $delays < 10} {
     insert_buffer -load_pins [list $load_pin] -buffer_cell $delay_cell -location [list $leaf_x $leaf_y] \
       -buffer_name clock_leaf_delay_${refed}_$delays -net_name clock_leaf_delay_${refed}_$delays
     estimate_parasitics -placement
-    set early [expr {$target - [mean_arrival $pins]}]
+    set early [expr {$leaf_target - [mean_arrival $pins]}]
     incr delays
   }
   puts [format "clock: leaf %s at (%.1f, %.1f) from %.1f to %.1f ps against %.1f, %d repeaters, %d delay buffers" \
-    [$inst getName] $leaf_x $leaf_y $sinks [mean_arrival $pins] $target $index $delays]
+    [$inst getName] $leaf_x $leaf_y $sinks [mean_arrival $pins] $leaf_target $index $delays]
   incr refed
 }
 puts "clock: $refed late leaves fed again, $delayed early leaves delayed"
@@ -253,11 +286,12 @@ foreach gate [$block getInsts] {
   set gate_x [ord::dbu_to_microns $x]
   set gate_y [ord::dbu_to_microns $y]
   set sinks [mean_arrival $port_pins]
+  set gate_target [expr {$target + $port_bias([block_side $gate_x])}]
   set index 0
   set delays 0
 
-  if {$sinks - $target > $port_limit} {
-    set want [expr {[pin_arrival $load_pin] - ($sinks - $target)}]
+  if {$sinks - $gate_target > $port_limit} {
+    set want [expr {[pin_arrival $load_pin] - ($sinks - $gate_target)}]
     set best ""
     set best_reach -1e30
     foreach entry [free_tree $root_net] {
@@ -279,7 +313,7 @@ foreach gate [$block getInsts] {
       }
     }
     if {$best eq ""} {
-      puts [format "clock: gate %s, port registers at %.1f ps against %.1f, no earlier tap" $gate_name $sinks $target]
+      puts [format "clock: gate %s, port registers at %.1f ps against %.1f, no earlier tap" $gate_name $sinks $gate_target]
       continue
     }
     lassign $best tap_net corners
@@ -293,21 +327,21 @@ foreach gate [$block getInsts] {
     }
     estimate_parasitics -placement
     incr gates_fed
-  } elseif {$target - $sinks > $port_limit} {
+  } elseif {$gate_target - $sinks > $port_limit} {
     incr gates_delayed
   } else {
     continue
   }
-  set early [expr {$target - [mean_arrival $port_pins]}]
+  set early [expr {$gate_target - [mean_arrival $port_pins]}]
   while {$early > $tolerance && $delays < 10} {
     insert_buffer -load_pins [list $load_pin] -buffer_cell $delay_cell -location [list $gate_x $gate_y] \
       -buffer_name clock_gate_delay_${gates_seen}_$delays -net_name clock_gate_delay_${gates_seen}_$delays
     estimate_parasitics -placement
-    set early [expr {$target - [mean_arrival $port_pins]}]
+    set early [expr {$gate_target - [mean_arrival $port_pins]}]
     incr delays
   }
   puts [format "clock: gate %s, %d port registers from %.1f to %.1f ps against %.1f, %d repeaters, %d delay buffers" \
-    $gate_name [llength $port_pins] $sinks [mean_arrival $port_pins] $target $index $delays]
+    $gate_name [llength $port_pins] $sinks [mean_arrival $port_pins] $gate_target $index $delays]
   incr gates_seen
 }
 puts "clock: $gates_fed clock gates of port registers fed again, $gates_delayed delayed"

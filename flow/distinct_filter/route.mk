@@ -5,21 +5,27 @@
 # Read by the global and detailed routing stages, so that a change here
 # reruns them and what follows, and not the clock tree.
 #
-# Global routing does not repair. On attempt 3i the clock tree stage met
-# setup and hold at its estimates (+27.9 ps, +12.1 ps); global routing read
-# -69.8 ps of setup on the counters' upper halves and 500 hold endpoints
-# short of the margin, and after its repair its incremental route stopped
-# on GRT-0232, 1,250 tracks over in the north-west corner beside the AHB
-# block (x 0-30 um, y 160-190 um), where the register block's counters and
-# their hold buffers sit; its first route had no overflow. The ECO stage
-# repairs on the extracted routed layout instead.
+# Global routing repairs in a script of its own (grt_repair.tcl), with the
+# stock repair off. On attempt 3i the clock tree stage met setup and hold
+# at its estimates (+27.9 ps, +12.1 ps); global routing read -69.8 ps of
+# setup on the counters' upper halves and 500 hold endpoints short of the
+# margin, and after the stock repair its incremental route stopped on
+# GRT-0232, 1,250 tracks over in the north-west corner beside the AHB
+# block, where the register block's counters and their hold buffers sat at
+# 85-95% density. Attempt 3j gave that block more room and routed without
+# repair here (global route -4.5 ps setup, -5.6 ps hold, within 1 ps of
+# the extracted figures), and its misses went to sign-off. The script's
+# incremental routes allow congestion, as the first route does.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/grt_repair.tcl
 #
-# Detailed routing stops after iterations 0 to 5, and the ECO stage spreads
-# the cells round the markers that are left and routes their nets again.
-# On the second layout's global route the stock 64 iterations kept 267
-# markers after iteration 5, all in one spot of the east block, and
-# from then on each iteration took 5 to 14 minutes for a few markers less;
-# the route had not ended after four hours. Spreading the densest bins
-# before routing (tried as PRE_DETAIL_ROUTE_TCL) left 1,598 after it.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Detailed routing stops after iterations 0 to 9. On the second layout's
+# global route the stock 64 iterations kept 267 markers after iteration 5,
+# all in one spot of the east block, and from then on each iteration took
+# 5 to 14 minutes for a few markers less; the route had not ended after
+# four hours. Spreading the densest bins before routing (tried as
+# PRE_DETAIL_ROUTE_TCL) left 1,598 after it. Attempt 3j stopped after
+# iteration 5 with 236, 13 and 7 markers after iterations 3 to 5 (one spot
+# beside bank 1's receive FIFOs, where LVS found its one short), so four
+# more passes are given to that spot.
+export DETAILED_ROUTE_END_ITERATION = 9
