@@ -202,6 +202,22 @@ store's write-enable and input-port paths, each of which carries both a
 long hold delay and a setup limit, moves by tens of ps from one reroute
 to the next, and stays open.
 
+A ninth try (store9) aimed the store's setup repair 15 ps above zero, so
+that the route stage might meet setup and the ECO pass the database on; its
+global route read -23.3 ps on the same input path (store8: -9.5) and the
+run was stopped after global routing. That path, vreq2_key[4] to
+u_lane2.input_key[4], carries seven buffers (174 ps at the slow corner).
+At the fast corner (tree stage database, placement estimates) the hold
+check takes the port reference register's clock early, 166.7 ps, and the
+input register's late, 203.4 ps, so hold needs about 50 ps of delay (the
+chain gives 77, +27.1 ps of slack); the setup check at the slow corner
+takes the reference late, 339.0 ps, and the input register early, 316.5
+ps. The 5% clock derates on clock paths of 170 to 340 ps take some 17 to
+34 ps from each side of the input window besides the registers' own
+offsets from the mean, and the hold chain that the fast corner needs is
+too slow for the slow corner's setup. Not tried: input registers clocked
+nearer the reference at both corners, or a shorter common clock path.
+
 3. What Stays Open
 ==================
 
