@@ -64,6 +64,16 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-25  distinct_filter   route (3j)      -4.1      -4.1     -5.3    n/a       7      9,203      top_layout3.rst
 2026-12-25  distinct_filter   sign-off top3j  -4.1      -4.1     -5.1    n/a       7      9,203      top_layout3.rst, top3j_excerpt.txt
 2026-12-25  distinct_filter   ECO (3j)        -2,508.5  -193604  -3.5    n/a       2,161  n/r        top_layout3.rst (not kept)
+2026-12-26  verify_store      route (store8)  -12.3     -17.5    +6.2    0         0      1,619      partition_signoff.rst
+2026-12-26  verify_store      ECO (store8)    -53.6     -273.2   +14.1   n/a       0      1,845      partition_signoff.rst
+2026-12-26  verify_store      signoff store8  -53.6     -271.1   +13.7   n/a       n/r    1,845      partition_signoff.rst (--only)
+2026-12-26  verify_store      global rt (s9)  -23.3     -59.6    +7.0    0         n/a    1,638      partition_signoff.rst (stopped)
+2026-12-26  distinct_filter   ECO trial (3j)  n/r       n/r      n/r     n/a       1.40M  n/r        top_layout3.rst 10 (stopped)
+2026-12-26  distinct_filter   global rt (3j+) +22.9     0        +8.9    0         n/a    n/r        top_layout3.rst 10 (trial)
+2026-12-26  distinct_filter   clock tree 3k   +22.7     0        +18.0   n/a       n/a    n/r        top_layout3.rst 10
+2026-12-26  distinct_filter   global rt (3k)  +24.0     0        +6.0    0         n/a    n/r        top_layout3.rst 10
+2026-12-26  distinct_filter   route (3k)      +14.3     0        -6.7    n/a       0      9,295      top_layout3.rst 10
+2026-12-26  distinct_filter   sign-off top3k  +10.6     0        -6.7    n/a       0      9,295      top_layout3.rst 10, top3k_excerpt.txt
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

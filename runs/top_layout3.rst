@@ -568,3 +568,52 @@ with these changes:
   route reported overflow (no congestion report written, no GRT-0232).
 * Detailed routing runs iterations 0 to 9 instead of 0 to 5, for the spot
   that kept attempt 3j's 7 markers.
+
+Attempt 3k, from the clock tree stage (commit 3a43777's flow, store7 and
+bank6 views):
+
+.. code-block:: text
+
+                                   3j                        3k
+   tree stage, slow / fast hold    setup +22.8, hold +24.5 / +17.2   setup +22.7, hold +24.5 / +18.0
+   port register gates (tree       lanes 0, 2 fed again to -9;       every merge gate and the spill
+   stage, against the mean)        lanes 1, 3, spill +69 to +99      gate fed again, to +38 to +65
+                                                                     (aimed at +45)
+   global route, stage report      setup -4.5, hold -5.6 fast        setup +24.0, hold +6.0 fast
+                                   (no repair)                       (grt_repair.tcl, 1,752 s)
+   detailed route markers          20,276 ... 7 after iteration 5    28,096  5,557  4,821  327  11  2  2  0
+                                                                     (done after iteration 7, 4,578 s)
+   route stage, extracted          setup -4.1, hold -5.3 fast        setup +14.3, hold -6.7 fast
+
+Whole sign-off run top3k on the layout as routed (the ECO stage passing it
+on), 4,174 s for drc and 3,473 s for mutants at -j 4:
+
+.. code-block:: text
+
+   SIGNOFF FAIL distinct_filter (not signed off): 23 passed; failed: routing,
+   lvs, slack, clocks; open: electrical, levels
+
+   slack        setup +10.6 ps; hold -6.7 ps at the fast corner, 10 of 25,027
+                endpoints, u_spill.spill_data[97] to u_spill.inc_victims and
+                the east block's spill, merge and receive FIFO registers
+   electrical   44 slew pins at the slow corner, worst _55436_/B 0.409 ns
+                (top3j: 61, 0.655 ns)
+   clocks       port skew 46.908 ps against 46.9 at the slow corner, 1 of 924
+                port registers (u_spill.inc_victims, 556.3 ps against the mean
+                of 509.4; top3j: 53.7 ps, 192 over); clock slew passes
+   routing      0 markers; lvs 0 shorts; drc passes
+   ir           VDD 1.910%, VSS 1.558% at the verify store, 201.6 mW
+   levels       the store's own run (store7) is open
+   routing, lvs, the clock slew and setup failed only on their pending rows,
+   which had nothing left under them; the rows were removed.
+
+The east block's port registers came within the limit but for one
+register by 0.008 ps, so the bias of 45 ps served. The remaining misses are
+the fast corner's hold in the east block and the slew of 44 nets, which
+the global route's estimates read as met (hold +6.0 ps, 1 slew miss), and
+one register 0.008 ps beyond the port skew limit.
+
+The ECO stage was switched on for these (eco.tcl, eco_repair 1), with a
+reroute of every signal net, and run on attempt 3k's routed database in a
+scratch folder at 12 threads: its repair changed 409 cells (818 nets with
+new pins). Its detailed route had not ended when this record was written.

@@ -10,18 +10,16 @@
 # each corner. When timing and the design rules are met and detailed routing
 # left no marker, the database is copied on unchanged. Otherwise fillers
 # come out, slew, setup and hold are repaired, the new and resized cells are
-# legalized with every other cell locked. The nets whose pins changed and
-# the nets that carry markers lose their wires and are routed again; every
-# other net keeps its wires. With spread_markers set, the cells round the
-# markers are spread as well and every signal net is routed again from its
-# global route, as the partitions' ECO does: with only the touched nets
-# rerouted and the other wires kept after such a spread, the detailed
-# router counted 1,009,874 markers 30% through its first pass on the second
-# top layout (runs/top_closure.rst), so a spread costs a whole detailed
-# route (iterations 0 to 5 take about 110 minutes at the top). Without a
-# spread, a trial on the second layout's route took its markers from 2,198
-# to 278 in six passes (runs/top_layout3.rst, section 5). The database is
-# written before the last extraction, which drops the wires' patches.
+# legalized with every other cell locked, and every signal net is routed
+# again from its global route, as the partitions' ECO does: this router
+# does not keep the wires of a database that it did not route in the same
+# session (with them kept it counted 2,853,304 markers on attempt 3i and
+# 1,403,898 half way through its first pass on 3j, runs/top_layout3.rst,
+# sections 7 and 10), so the stage costs a whole detailed route. With
+# spread_markers set, the cells round the markers are spread as well; on
+# attempt 3j that left 2,161 markers where they were spread (section 9).
+# The database is written before the last extraction, which drops the
+# wires' patches.
 
 # Targets (ps). On the first top layout this session read setup -60.7 ps
 # and hold -27.1 ps, as sign-off did, so small margins serve: they cover
@@ -38,21 +36,13 @@ set slew_margin  10
 # reroute that a spread needs takes as long as the detailed route.
 set spread_markers 0
 
-# Repair and reroute, or the routed database passed on unchanged. Off: on
-# attempt 3i the repair took setup from -377.5 to -25.6 ps with 507 new or
-# resized cells and hold to its margin with 306 buffers, but the detailed
-# route of the 1,212 touched nets, every other wire kept, counted 2,853,304
-# markers at the end of its first pass and then crashed (checkConnectivity
-# break on net scan_in[51], segmentation fault), so the layout goes to GDS
-# as detailed routing left it (runs/top_layout3.rst, section 7). On attempt
-# 3j the same repair (545 cells new or resized) with the guides of the
-# 63,303 untouched nets cleared, so that track assignment took only the
-# 1,107 touched nets (4,518 and 3,742 wires), still counted 1,403,898
-# markers half way through the first pass and was stopped (section 10):
-# this router does not keep the wires of a database that it did not route
-# in the same session. Setup, hold, slew and the port registers' clock are
-# therefore repaired on the global route (grt_repair.tcl).
-set eco_repair 0
+# Repair and reroute, or the routed database passed on unchanged. On. The
+# repairs before detailed routing (grt_repair.tcl) took attempt 3k to
+# setup +14.3 ps and hold +14.1 ps at the slow corner with no marker, but
+# its fast corner read -6.7 ps of hold on the east block's spill and merge
+# registers and the extraction 44 slew misses, which the global route's
+# estimates had not shown.
+set eco_repair 1
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -221,7 +211,7 @@ foreach inst $spread {
 puts "eco: $changed cells new or resized, [llength $spread] cells of the marker region spread"
 
 # ============================================================================
-# Reroute of the touched nets
+# Reroute
 # ============================================================================
 set rerouted {}
 foreach net [concat [$block getNets] $marker_nets] {
@@ -240,19 +230,13 @@ foreach net [concat [$block getNets] $marker_nets] {
 }
 puts "eco: [llength [lsort -unique $rerouted]] nets with new pins or markers"
 global_route -end_incremental -allow_congestion
-# Spread cells move under the wires of nets that keep their pins, so then
-# every signal net is routed again. Without markers no cell but the new and
-# resized ones moves, and only the touched nets are routed again.
-if {[llength $spread] > 0} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# Every signal net is routed again (see above).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  puts "eco: every signal net loses its wires"
-} else {
-  puts "eco: no cell spread, the other nets keep their wires"
 }
+puts "eco: every signal net loses its wires, [llength $spread] cells spread"
 
 set route_args {}
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1

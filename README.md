@@ -13,7 +13,7 @@ and AHB-Lite registers on a 500 MHz fabric clock.
 ![Top level at GDS](runs/top3_final.png)
 
 The picture shows the top level's third layout at GDS as detailed routing
-left it (attempt 3j, sign-off run top3j): the west block (input, hash,
+left it (attempt 3k, sign-off run top3k): the west block (input, hash,
 crossbar, skid queues, and the AHB block at its north end), the four banks
 and the verify store in the middle, and the east block (receive FIFOs,
 merge and spill output).
@@ -21,13 +21,16 @@ merge and spill output).
 **The design is not signed off.** fingerprint_bank signs off (run bank6,
 SIGNOFF PASS, on the layout that the top uses). verify_store is open only
 on the items listed in `signoff/pending` (store7). The top level's third
-layout, from the current RTL and the partitions' views, went to GDS with a
-taller AHB block (attempt 3j) and through a whole `signoff run` (top3j):
-22 checks pass, IR among them with the store's own power; it misses setup
-by 4.1 ps and hold by 5.1 ps, slew at 61 pins, port skew at the slow
-corner and clock slew at 19 pins, and routing and LVS at one spot of 7
-markers; levels stays open while the store is open (runs/top_layout3.rst,
-section 9, and runs/top3j_excerpt.txt). RTL freeze is not declared.
+layout, from the current RTL and the partitions' views, went to GDS again
+with its port registers aimed by the estimates' measured bias, long clock
+leaves split and repair on the global route (attempt 3k), and through a
+whole `signoff run` (top3k): 23 checks pass, routing (0 markers), LVS,
+DRC, IR, clock slew and setup among them; it misses hold by 6.7 ps at the
+fast corner (10 endpoints), slew at 44 pins, and port skew by 0.008 ps on
+one register; levels stays open while the store is open
+(runs/top_layout3.rst, section 10, and runs/top3k_excerpt.txt). The ECO
+stage now repairs and reroutes every net; its first run, on attempt 3k, had
+not been signed off when this was written. RTL freeze is not declared.
 
 ## Targets and measured results
 
@@ -36,7 +39,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | third layout, attempt 3j: -166.7 ps at placement, +22.8 ps after the clock tree with hold +24.5 ps slow and +17.2 ps fast; attempt 3i: +27.9 ps after the tree; second layout: -6.5 ps after the tree | top place, cts (flow reports, runs/top_layout3.rst, runs/top_closure.rst) |
+| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | third layout, attempt 3k: +22.7 ps after the clock tree with hold +24.5 ps slow and +18.0 ps fast; attempt 3j: -166.7 ps at placement, +22.8 ps after the clock tree with hold +24.5 ps slow and +17.2 ps fast; attempt 3i: +27.9 ps after the tree; second layout: -6.5 ps after the tree | top place, cts (flow reports, runs/top_layout3.rst, runs/top_closure.rst) |
 | Placed timing, fingerprint_bank | WNS >= -47 ps | -17.4 ps at placement, -2.5 ps after the clock tree | bank place, cts |
 | Placed timing, verify_store | WNS >= -47 ps | -7.2 ps after the clock tree | store cts |
 | fingerprint_bank sign-off, setup / hold | >= 0 | +0.3 ps / +6.1 ps after the ECO with slew repair and a 10 ps setup target (bank3 before: -1.1 ps / +2.5 ps) | bank5 (commit 1e3b30f flow) |
@@ -44,21 +47,21 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | verify_store sign-off, setup / hold | >= 0 | -12.8 ps (2 endpoints) / +12.2 ps | store4, store5, store7 |
 | verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store5, store7 |
 | verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins (store5, store7); met in store6, whose ECO then missed setup by 43.2 ps, so store5's layout stands | store5, store6, store7 |
-| Top level, global route | 0 overflow | third layout, attempt 3j: 0 overflow, 33.2% of the resources used, setup -4.5 ps, hold -5.6 ps fast (stage report; 3i: 36.3%, setup -322.2 ps); global routing does not repair (route.mk) | top grt (flow report, runs/top_layout3.rst) |
-| Top level, detailed route | 0 markers | third layout, attempt 3j: 7 markers after iteration 5 (4,346 s at 12 threads), all at x 367 to 369, y 162 to 164 um (attempt 3i: 119, all in the register block's corner); first layout: 0 markers after 8,723 s | top route (flow) |
-| Top level, final layout, slow setup / fast hold | >= 0 | third layout, attempt 3j as routed: -4.1 ps (1 endpoint, the counters' increment) / -5.1 ps (25 endpoints, snapshot copies and scan links), shift mode the same (top3j); attempt 3i: -377.5 / -20.8 ps (top3i); second layout: -63.0 / -7.1 ps (top2) | top3j |
-| Top level, whole sign-off run | pass | third layout, attempt 3j as routed: 22 checks pass, IR among them (VDD 1.910%, VSS 1.558% at the verify store, 201.3 mW in all); fails slack, electrical (61 slew pins, worst 0.655 ns), clocks (port skew 53.7 ps against 46.9 at the slow corner; clock slew 101.2 ps at 19 pins, typical corner) and drc (only on a pending row left from top3i, its rules all pass); open routing (7 markers), LVS (1 short), levels (the store is open); top3i: 22 pass, 118 routing violations, 11 DRC markers, 16 shorts (runs/top3j_excerpt.txt, runs/top3i_excerpt.txt) | top3j (build/signoff/distinct_filter) |
+| Top level, global route | 0 overflow | third layout, attempt 3k: 0 overflow, setup +24.0 ps, hold +6.0 ps fast after its repair (stage report, grt_repair.tcl); attempt 3j without repair: 33.2% used, setup -4.5 ps, hold -5.6 ps (3i: 36.3%, setup -322.2 ps) | top grt (flow report, runs/top_layout3.rst) |
+| Top level, detailed route | 0 markers | third layout, attempt 3k: 0 markers after iteration 7 (route stage 4,578 s at 12 threads); attempt 3j: 7 markers after iteration 5 (3i: 119); first layout: 0 markers after 8,723 s | top route (flow), top3k routing check |
+| Top level, final layout, slow setup / fast hold | >= 0 | third layout, attempt 3k as routed: +10.6 ps / -6.7 ps (10 endpoints, the east block's spill, merge and receive FIFO registers), shift mode the same (top3k); attempt 3j: -4.1 / -5.1 ps (top3j); attempt 3i: -377.5 / -20.8 ps (top3i); second layout: -63.0 / -7.1 ps (top2) | top3j |
+| Top level, whole sign-off run | pass | third layout, attempt 3k as routed: 23 checks pass, routing (0 markers), LVS (0 shorts), DRC, clock slew and IR among them (VDD 1.910%, VSS 1.558% at the verify store, 201.6 mW in all); fails slack (hold -6.7 ps fast), clocks (port skew 46.908 ps against 46.9 at the slow corner, 1 of 924 port registers); open electrical (44 slew pins, worst 0.409 ns), levels (the store is open); routing, LVS and the clock slew failed only on pending rows with nothing left under them, since removed; top3j: 22 pass, 7 markers, 1 short, port skew 53.7 ps, setup -4.1 ps (runs/top3k_excerpt.txt, runs/top3j_excerpt.txt) | top3k (build/signoff/distinct_filter) |
 | Sustained rows per cycle, 1,024 random keys | >= 3.0 | 3.28 at depth 8, 3.280 at depth 24 | bench4; `make sustained` |
 | Verify round trip | <= 8 cycles | 5 cycles at each of u_bank0..u_bank3 | `make round-trip` |
 | Bench runs | 12 of 12 | 12 of 12 pass | bench4 |
 | Coverage, lines / branches | >= 90% | 100% / 100% | tb_top_bytes |
 | Mutants, top level (all / control) | 85% / 70% | 93.3% / 100% | tb_top_bytes |
 | Mutants, verify_store level | 85% | 93.3% / 100% control with the store-level bench (extra bench, which does not count at a release) | store_tb_mut, store5 |
-| Scan shift, every level | every chain flushed | 10 chains (bank), 3 chains (store), and the top's 56 chains on attempt 3j's final netlist with the partitions': 40,876 of 40,876 scan flops flushed, longest chain 990 flops | `make check-scan` after top3j |
-| IR drop summed over the levels | <= 3% | top 1.910% + bank 0.504% = 2.413%; top 1.910% + store 0.863% = 2.773% (top3j, bank6, store7); top2: 3.774% and 4.134% | `make check-ir` after top3j |
-| Flat timing and clock arrival across the levels | >= 0; buses within the plan; 30 ps across each bus | attempt 3j (top3j, bank6, store7 netlists and parasitics): func setup -42.0 ps on the row bus into u_bank1 (bank share 269.0 of 235 ps), hold -5.8 ps fast; shift hold -3.7 ps; row bus into u_bank3 over its share (242.7 of 235 ps); 8 bus clock offsets over 30 ps at the slow corner (worst -53.0 ps, result at u_bank2) and 3 at the fast (worst +45.8 ps); top3i: -377.5 ps, 4 bus misses, 2 and 0 offsets; top2: -113.2 ps, 7 bus misses, 17 and 14 offsets (logs build/checks/top3j) | `make check-flat-timing`, `make check-clock-levels` |
-| SLVT share | <= 32% | 0% (LVT only) | `make check-slvt` |
-| M7 reservation | one third free | 1,984 of 5,880 tracks (33.74%) on attempt 3j's final layout | `make check-m7` |
+| Scan shift, every level | every chain flushed | 10 chains (bank), 3 chains (store), and the top's 56 chains on attempt 3k's final netlist with the partitions': 40,876 of 40,876 scan flops flushed | `make check-scan` after top3k |
+| IR drop summed over the levels | <= 3% | top 1.910% + bank 0.504% = 2.413%; top 1.910% + store 0.863% = 2.773% (top3k, bank6, store7; top3j the same); top2: 3.774% and 4.134% | `make check-ir` after top3k |
+| Flat timing and clock arrival across the levels | >= 0; buses within the plan; 30 ps across each bus | attempt 3k (top3k, bank6, store7 netlists and parasitics): func setup -36.5 ps on the row bus into u_bank3 (bank share 277.1 of 235 ps), hold -8.7 ps fast, shift the same; the row bus into u_bank1 and the reset bus into u_bank3 over their shares (259.8 and 236.6 of 235 ps); 7 bus clock offsets over 30 ps at the slow corner (worst -61.9 ps, reset at u_bank0) and 4 at the fast (worst +58.3 ps); top3j: -42.0 ps, 8 and 3 offsets; top3i: -377.5 ps, 2 and 0; top2: -113.2 ps, 17 and 14 (logs build/checks/top3k) | `make check-flat-timing`, `make check-clock-levels` |
+| SLVT share | <= 32% | 0% (LVT only), top3k | `make check-slvt` |
+| M7 reservation | one third free | 1,984 of 5,880 tracks (33.74%) on attempt 3k's final layout (3j the same) | `make check-m7` |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% at placement | `make check-floorplan` |
 | Landing checks | pass | `.ci/run` passed from clean clones of commits 18f0925 (about 20 minutes at NUM_CORES=3) and 10e66e9 (about 15 minutes at NUM_CORES=4), with an empty HOME (function checks, coverage and mutants, bank placement, early runs, floorplan check) | `.ci/run` |
 | REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
@@ -73,26 +76,28 @@ at REPLAY_DEPTH 8, with the top's placed timing inside 5% of the period; the
 testbench (12 of 12 runs), reference model, coverage and top-level mutants,
 now in CI; both partitions through detailed routing, ECO, GDS and views, with
 whole sign-off runs, the bank signed off (bank6); the top's third layout
-through GDS and a whole sign-off run (top3j); the IR sum over the levels;
+through GDS and whole sign-off runs (top3j, top3k); the IR sum over the levels;
 the project's own target checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top level, third layout (attempt 3j, run top3j), at GDS as detailed
-  routing left it: setup -4.1 ps on one counter increment, hold -5.1 ps at
-  the fast corner (25 endpoints), 61 slew pins, and 7 routing markers with
-  1 short beside bank 1's receive FIFOs. Port skew at the slow corner
-  (53.7 ps against 46.9, the merge lanes' port registers) and clock slew
-  at 19 pins of the input registers. The ECO stage passes the routed
-  database on: on attempt 3j its repair met setup and hold, but its reroute
-  of every net, with the cells round the markers spread, left 2,161 markers
-  where they were spread (runs/top_layout3.rst, section 9).
-- Flat timing: the row bus into u_bank1 misses setup by 42.0 ps and takes
-  269.0 of its 235 ps inside the bank; 8 bus clock offsets over 30 ps at
-  the slow corner and 3 at the fast.
+- Top level, third layout (attempt 3k, run top3k), at GDS as detailed
+  routing left it: hold -6.7 ps at the fast corner (10 endpoints in the
+  east block), 44 slew pins, and port skew 0.008 ps over the limit on one
+  spill register at the slow corner. The ECO stage now repairs and then
+  routes every signal net again (the router keeps no wires of a database
+  that it did not route, runs/top_layout3.rst, section 10); its first run,
+  on attempt 3k, had not been signed off when this was written.
+- Flat timing: the row bus into u_bank3 misses setup by 36.5 ps and takes
+  277.1 of its 235 ps inside the bank; the row bus into u_bank1 and the
+  reset bus into u_bank3 are over their shares; 7 bus clock offsets over
+  30 ps at the slow corner and 4 at the fast.
 - verify_store setup -12.8 ps at the slow corner (an input port straight
   into lane 3's clock gate), slew on 19 scan-enable pins, and IR drop
-  0.863% (store7). The top's levels check stays open until the store passes.
+  0.863% (store7). A trial (store8, runs/partition_signoff.rst, section
+  2.8) met IR and slew with M5 straps at half pitch and a slew margin, but
+  its ECO's reroute left a register file's write enable at -53.6 ps; store7
+  stays. The top's levels check stays open until the store passes.
 - verify_store-level mutants pass only with the store-level extra bench,
   which the sign-off command does not count at a release; mutants 1 and 15
   survive it.
