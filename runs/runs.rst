@@ -74,6 +74,7 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-26  distinct_filter   global rt (3k)  +24.0     0        +6.0    0         n/a    n/r        top_layout3.rst 10
 2026-12-26  distinct_filter   route (3k)      +14.3     0        -6.7    n/a       0      9,295      top_layout3.rst 10
 2026-12-26  distinct_filter   sign-off top3k  +10.6     0        -6.7    n/a       0      9,295      top_layout3.rst 10, top3k_excerpt.txt
+2026-12-26  distinct_filter   ECO (3k)        -88.4     n/r      +8.7    n/a       0      n/r        top_layout3.rst 10 (not kept)
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

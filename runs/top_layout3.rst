@@ -615,5 +615,21 @@ one register 0.008 ps beyond the port skew limit.
 
 The ECO stage was switched on for these (eco.tcl, eco_repair 1), with a
 reroute of every signal net, and run on attempt 3k's routed database in a
-scratch folder at 12 threads: its repair changed 409 cells (818 nets with
-new pins). Its detailed route had not ended when this record was written.
+scratch folder at 12 threads with the committed eco.tcl (about 110
+minutes in all):
+
+.. code-block:: text
+
+   before    slow setup +14.3 ps, hold -7.8 ps; fast hold -11.3 ps; 44 slew misses
+   repair    409 cells new or resized, 818 nets with new pins
+   reroute   markers 28,306  5,812  4,950  303  36  21  21  0 (iterations 0 to 7)
+   after     slow setup -88.4 ps, hold +18.4 ps; fast setup +197.1 ps,
+             hold +8.7 ps; 21 slew misses (the ECO's own session)
+
+The reroute from the global route gave the nets other wires than those
+that the repair had been timed on, and setup fell by some 100 ps. The
+result was not kept: the ECO stage passes the routed database on again
+(eco_repair 0), and top3k stands as routed. A repair that keeps the routed
+wires needs the router to keep them, which it did not in a session of its
+own; a repair in the detailed routing session itself, before the router
+writes its database, was not tried.

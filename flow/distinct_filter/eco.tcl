@@ -36,13 +36,18 @@ set slew_margin  10
 # reroute that a spread needs takes as long as the detailed route.
 set spread_markers 0
 
-# Repair and reroute, or the routed database passed on unchanged. On. The
+# Repair and reroute, or the routed database passed on unchanged. Off. The
 # repairs before detailed routing (grt_repair.tcl) took attempt 3k to
 # setup +14.3 ps and hold +14.1 ps at the slow corner with no marker, but
 # its fast corner read -6.7 ps of hold on the east block's spill and merge
-# registers and the extraction 44 slew misses, which the global route's
-# estimates had not shown.
-set eco_repair 1
+# registers and the extraction 44 slew misses. This stage, run on that
+# routed database (409 cells new or resized, every signal net routed again,
+# 0 markers after iteration 7), met hold (+8.7 ps fast) and left 21 slew
+# misses, but read setup -88.4 ps after the reroute: routed again from the
+# global route, the wires are not those that the repair was timed on
+# (runs/top_layout3.rst, section 10). The layout therefore goes to GDS as
+# detailed routing left it.
+set eco_repair 0
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc

@@ -28,9 +28,9 @@ whole `signoff run` (top3k): 23 checks pass, routing (0 markers), LVS,
 DRC, IR, clock slew and setup among them; it misses hold by 6.7 ps at the
 fast corner (10 endpoints), slew at 44 pins, and port skew by 0.008 ps on
 one register; levels stays open while the store is open
-(runs/top_layout3.rst, section 10, and runs/top3k_excerpt.txt). The ECO
-stage now repairs and reroutes every net; its first run, on attempt 3k, had
-not been signed off when this was written. RTL freeze is not declared.
+(runs/top_layout3.rst, section 10, and runs/top3k_excerpt.txt). An ECO
+with a reroute of every net met hold on attempt 3k but fell to -88.4 ps of
+setup, and was not kept. RTL freeze is not declared.
 
 ## Targets and measured results
 
@@ -84,10 +84,10 @@ Open, each with its figure in `signoff/pending`:
 - Top level, third layout (attempt 3k, run top3k), at GDS as detailed
   routing left it: hold -6.7 ps at the fast corner (10 endpoints in the
   east block), 44 slew pins, and port skew 0.008 ps over the limit on one
-  spill register at the slow corner. The ECO stage now repairs and then
-  routes every signal net again (the router keeps no wires of a database
-  that it did not route, runs/top_layout3.rst, section 10); its first run,
-  on attempt 3k, had not been signed off when this was written.
+  spill register at the slow corner. The ECO stage passes the routed
+  database on: the router keeps no wires of a database that it did not
+  route, and on attempt 3k a repair with every net routed again met hold
+  but read setup -88.4 ps (runs/top_layout3.rst, section 10).
 - Flat timing: the row bus into u_bank3 misses setup by 36.5 ps and takes
   277.1 of its 235 ps inside the bank; the row bus into u_bank1 and the
   reset bus into u_bank3 are over their shares; 7 bus clock offsets over
