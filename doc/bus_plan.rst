@@ -145,6 +145,13 @@ Top wire between the ports                           at most 438 ps, less the me
 ===================================================  ========================================
 
 Where an end is a register of the top, the top keeps the same 235 ps for it.
+The verify request bus is the exception. It crosses only the 4 um gap
+between a bank and the store, so the store keeps 335 ps of it for its lane
+inputs, and the bank's register and the gap share the other 603 ps. Each lane
+input also carries the hold delay that the minimum input budget of 0 ps asks
+for, and with 235 ps those inputs missed setup by 12.8 ps (run store7), while
+flat timing read at least 525 ps of setup slack on every request bus (run
+top3k).
 The partition's share is written into its port constraints, and the top
 wire's share follows from them. The clock pins of the partitions are driven
 early by each partition's own insertion delay, so the skew between the two

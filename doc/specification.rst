@@ -433,9 +433,11 @@ Top wire between the two ports                            at most 438 ps, less s
 ========================================================  ===========================
 
 Where one end of a bus is a register of the top, that register and its
-clock to output count as the top's end and keep the same 235 ps. The skew
-between the registers at the two ends is measured in flat timing and comes
-out of the wire's share. AHB paths use the 60 ps hclk uncertainty.
+clock to output count as the top's end and keep the same 235 ps. The verify
+request bus crosses only the 4 um gap, so the store keeps 335 ps of it and
+the bank and the gap share 603 ps (Distinct Filter Bus Plan, section 4). The
+skew between the registers at the two ends is measured in flat timing and
+comes out of the wire's share. AHB paths use the 60 ps hclk uncertainty.
 Crossings between core_clk and hclk are bounded with set_max_delay of 0.938 ns
 and set_false_path -hold, because their data is held stable by the handshake.
 

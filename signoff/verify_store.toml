@@ -29,15 +29,20 @@ name = "shift"
 sdc  = ["constraints/verify_store/shift.sdc"]
 
 # ============================================================================
-# Port budgets: 25% of the period inside the partition
+# Port budgets: 25% of the period inside the partition, 35% of the request bus
 # ============================================================================
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.703]
+input_ns  = [0.0, 0.603]
 output_ns = [0.0, 0.703]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10
+
+[[timing.port]]
+name      = ["rst_n", "scan_en", "test_mode", "scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.703]
 
 [[timing.port]]
 name      = "*"

@@ -26,4 +26,18 @@ export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY        = fake.*
 
+# Repair aims each slew 20% under the limit. Without a margin the routed
+# scan enable of lane 3 and one scan input reached 0.3315 ns at the slow
+# corner against 0.32 (run store7): repair sizes at placement and global
+# route estimates, and the ECO repairs setup and hold only.
+export SLEW_MARGIN            = 20
+
 include flow/lib/partition.mk
+
+# Setup repair aims 15 ps above zero (the partitions' flow aims 0), so that
+# the route stage meets setup in the ECO's session and the database passes
+# on unchanged. On the store's eighth layout the route stage read -12.3 ps,
+# and after the ECO's reroute of every net a register file's write enable,
+# which also carries the macro's hold delay, read -53.6 ps (runs store7 and
+# store8).
+export SETUP_SLACK_MARGIN     = 15

@@ -14,4 +14,13 @@ set hold_margin 30
 set setup_margin 0
 set slew_repair  0
 
+# Setup repair keeps every buffer. On the store's eighth layout the
+# resizer's buffer removal crashed the ECO (signal 11 in
+# Resizer::stitchTrees, from UnbufferMove, at its first setup pass), so
+# this level's repair_timing calls skip that move.
+rename repair_timing repair_timing_with_removal
+proc repair_timing {args} {
+  repair_timing_with_removal {*}$args -skip_buffer_removal
+}
+
 source flow/lib/eco.tcl

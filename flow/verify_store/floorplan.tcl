@@ -13,6 +13,11 @@ set core_ux [ord::dbu_to_microns [$core xMax]]
 set core_uy [ord::dbu_to_microns [$core yMax]]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 
+# The store has M5 strap pairs at half the core's pitch (pdn.tcl), so its M5
+# pins keep off a band at every half pitch.
+lassign [strap_band M5] m5_offset m5_pitch m5_width
+set m5_band [list $m5_offset [expr {$m5_pitch / 2}] $m5_width]
+
 # ============================================================================
 # Lane pins
 # ============================================================================
@@ -35,14 +40,14 @@ foreach {lane edge end} {
 # that each chain's ends sit above its own strip of the store.
 set middle [expr {$die_width / 2}]
 set control [ports_matching {core_clk rst_n scan_en test_mode}]
-place_edge_pins $control north M5 [expr {$middle - 1.0}] 0.480 [strap_band M5] $core_lx
+place_edge_pins $control north M5 [expr {$middle - 1.0}] 0.480 $m5_band $core_lx
 
 set chains [llength [get_ports scan_in*]]
 set strip  [expr {($core_ux - $core_lx) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set centre [expr {$core_lx + ($chain + 0.5) * $strip}]
   place_edge_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] north M5 \
-    [expr {$centre + 2.0}] 0.480 [strap_band M5] $core_lx
+    [expr {$centre + 2.0}] 0.480 $m5_band $core_lx
 }
 
 # ============================================================================
