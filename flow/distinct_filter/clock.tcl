@@ -630,7 +630,19 @@ puts "clock: $added input hold buffers"
 detailed_placement
 estimate_parasitics -placement
 
-repair_design_helper
+# ============================================================================
+# Long wires
+# ============================================================================
+# The row buses to u_bank1 and u_bank3 and the reset feeds run up to 330 um
+# along a channel from one inverter. Their estimates stayed under the slew
+# limit, but the extracted wires, each beside its bus neighbours, carried
+# about 0.29 fF/um against the estimate's 0.17: 44 pins read 0.32 to 0.41 ns
+# at the slow corner, and flat timing read -36.5 ps of setup on the row bus
+# into u_bank3, whose first cells took the slow edge (run top3k). Every
+# signal wire is split by repeaters to at most bus_wire_limit um.
+set bus_wire_limit 150
+repair_design -verbose -max_wire_length $bus_wire_limit \
+  -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # The top's registers arrive over some 140 ps at the slow corner, gated
 # branches and the far blocks latest, and hold repair needs close to 10,000

@@ -37,10 +37,23 @@ set port_limit 15.0
 #   u_spill record gate   +79.6    +25         55
 #   u_input gate          -2.5     -14         11
 #
-# The merge lanes' early gates missed sign-off's 46.9 ps (53.7 ps). Port
-# registers in the east block are therefore aimed port_bias(east) after the
-# estimated mean, and those in the west port_bias(west) after it, so that
-# the routed tree brings both to the mean.
+# The merge lanes' early gates missed sign-off's 46.9 ps (53.7 ps). The
+# gates of port registers in the east block are therefore aimed
+# port_bias(east) after the estimated mean, and those in the west
+# port_bias(west) after it, so that the routed tree brings both to the mean.
+#
+# Attempt 3k aimed the free port leaves with the same bias, but their
+# estimates had no such error (run top3k, slow corner, ps):
+#
+#   group                 here     sign-off   difference
+#   u_merge lane gates    +35..+63 +6..+32    20..35
+#   u_spill record gate   +35      -2         37
+#   u_input gate          0        +14..+19   -15
+#   east free port leaf   +42      +45..+47   -4
+#
+# That leaf (u_spill's flags and counters) missed the port skew limit by
+# 0.008 ps, and its inputs from the record gate's registers missed hold by
+# 6.7 ps at the fast corner. Free port leaves are aimed at the mean itself.
 array set port_bias {west 10.0 middle 0.0 east 45.0}
 
 proc free_tree {root_net} {
@@ -117,15 +130,6 @@ if {[dict size $port_flops] == 0} {
 }
 
 # Sourced inside a procedure, so the limits and the set are passed in.
-proc is_port_leaf {pins port_flops} {
-  foreach pin $pins {
-    if {[dict exists $port_flops [get_full_name [get_cells -of_objects [get_pins $pin]]]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc leaf_limit {pins port_flops port_limit late_limit} {
   foreach pin $pins {
     if {[dict exists $port_flops [get_full_name [get_cells -of_objects [get_pins $pin]]]]} {
@@ -152,9 +156,6 @@ foreach leaf $leaves {
 
   set limit [leaf_limit $pins $port_flops $port_limit $late_limit]
   set leaf_target $target
-  if {[is_port_leaf $pins $port_flops]} {
-    set leaf_target [expr {$target + $port_bias([block_side $leaf_x])}]
-  }
 
   # early leaves take delay buffers alone
   if {$leaf_target - $sinks > $limit} {
