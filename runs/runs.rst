@@ -75,6 +75,9 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-26  distinct_filter   route (3k)      +14.3     0        -6.7    n/a       0      9,295      top_layout3.rst 10
 2026-12-26  distinct_filter   sign-off top3k  +10.6     0        -6.7    n/a       0      9,295      top_layout3.rst 10, top3k_excerpt.txt
 2026-12-26  distinct_filter   ECO (3k)        -88.4     n/r      +8.7    n/a       0      n/r        top_layout3.rst 10 (not kept)
+2026-12-26  verify_store      global rt (10)  +10.9     0        +5.9    0         n/a    1,593      partition_signoff.rst 2.9
+2026-12-26  verify_store      route (10)      +28.8     0        +5.5    n/a       0      1,593      partition_signoff.rst 2.9
+2026-12-26  verify_store      signoff store10 +25.0     0        +5.5    n/a       0      1,593      partition_signoff.rst 2.9 (PASS, record)
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells
