@@ -19,8 +19,10 @@ and the verify store in the middle, and the east block (receive FIFOs,
 merge and spill output).
 
 **The design is not signed off.** fingerprint_bank signs off (run bank6,
-SIGNOFF PASS, on the layout that the top uses). verify_store is open only
-on the items listed in `signoff/pending` (store7). The top level's third
+SIGNOFF PASS, on the layout that the top uses), and so does verify_store
+(run store10, SIGNOFF PASS, with the request bus budget of the bus plan's
+section 4). The top-level run top3k below used the store's earlier layout
+(store7, SIGNOFF OPEN then). The top level's third
 layout, from the current RTL and the partitions' views, went to GDS again
 with its port registers aimed by the estimates' measured bias, long clock
 leaves split and repair on the global route (attempt 3k), and through a
@@ -44,9 +46,10 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | Placed timing, verify_store | WNS >= -47 ps | -7.2 ps after the clock tree | store cts |
 | fingerprint_bank sign-off, setup / hold | >= 0 | +0.3 ps / +6.1 ps after the ECO with slew repair and a 10 ps setup target (bank3 before: -1.1 ps / +2.5 ps) | bank5 (commit 1e3b30f flow) |
 | fingerprint_bank whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; record written (bank5 the same on the same layout, 26) | bank6 |
-| verify_store sign-off, setup / hold | >= 0 | -12.8 ps (2 endpoints) / +12.2 ps | store4, store5, store7 |
-| verify_store IR drop | <= 0.75% | 0.863% (SRAMs at Liberty power plus 1.5 mW) | store5, store7 |
-| verify_store slew | <= 0.32 ns | 0.3349 ns on 19 scan-enable pins (store5, store7); met in store6, whose ECO then missed setup by 43.2 ps, so store5's layout stands | store5, store6, store7 |
+| verify_store sign-off, setup / hold | >= 0 | +25.0 ps / +5.5 ps fast (store10, commit c316ac9); store7: -12.8 ps / +12.2 ps | store10, store7 |
+| verify_store IR drop | <= 0.75% | 0.611% (SRAMs at Liberty power plus 1.5 mW; M5 straps at half pitch); store7: 0.863% | store10, store7 |
+| verify_store slew | <= 0.32 ns | met (20% repair margin); store7: 0.3349 ns on 19 scan-enable pins | store10, store7 |
+| verify_store whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; record written | store10 |
 | Top level, global route | 0 overflow | third layout, attempt 3k: 0 overflow, setup +24.0 ps, hold +6.0 ps fast after its repair (stage report, grt_repair.tcl); attempt 3j without repair: 33.2% used, setup -4.5 ps, hold -5.6 ps (3i: 36.3%, setup -322.2 ps) | top grt (flow report, runs/top_layout3.rst) |
 | Top level, detailed route | 0 markers | third layout, attempt 3k: 0 markers after iteration 7 (route stage 4,578 s at 12 threads); attempt 3j: 7 markers after iteration 5 (3i: 119); first layout: 0 markers after 8,723 s | top route (flow), top3k routing check |
 | Top level, final layout, slow setup / fast hold | >= 0 | third layout, attempt 3k as routed: +10.6 ps / -6.7 ps (10 endpoints, the east block's spill, merge and receive FIFO registers), shift mode the same (top3k); attempt 3j: -4.1 / -5.1 ps (top3j); attempt 3i: -377.5 / -20.8 ps (top3i); second layout: -63.0 / -7.1 ps (top2) | top3j |
@@ -92,15 +95,12 @@ Open, each with its figure in `signoff/pending`:
   277.1 of its 235 ps inside the bank; the row bus into u_bank1 and the
   reset bus into u_bank3 are over their shares; 7 bus clock offsets over
   30 ps at the slow corner and 4 at the fast.
-- verify_store setup -12.8 ps at the slow corner (an input port straight
-  into lane 3's clock gate), slew on 19 scan-enable pins, and IR drop
-  0.863% (store7). A trial (store8, runs/partition_signoff.rst, section
-  2.8) met IR and slew with M5 straps at half pitch and a slew margin, but
-  its ECO's reroute left a register file's write enable at -53.6 ps; store7
-  stays. The top's levels check stays open until the store passes.
-- verify_store-level mutants pass only with the store-level extra bench,
-  which the sign-off command does not count at a release; mutants 1 and 15
-  survive it.
+- The top's levels check on top3k was open while the store was open; the
+  store has since signed off (store10), and the top is being laid out
+  again on its views.
+- verify_store-level mutants: 73.3% by the store's own bench alone, which
+  the sign-off command counts at a release, 93.3% with the top's bench;
+  mutants 1 and 15 (a register file's write clock inverted) survive.
 - A transfer driven while hresetn is low (outside AHB-Lite) is held and
   completed after the reset; `make ahb-in-reset` shows it.
 - RTL freeze is not declared.
