@@ -29,3 +29,10 @@ export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/grt_repair.tcl
 # beside bank 1's receive FIFOs, where LVS found its one short), so four
 # more passes are given to that spot.
 export DETAILED_ROUTE_END_ITERATION = 9
+#
+# Setup, hold and slew are repaired in the detailed routing session itself
+# (drt_repair.tcl), whose second detailed_route starts from the routed
+# wires. Attempt 3l left the route stage at -12.5 ps of setup on three
+# endpoints (u_hash lane 3's sums and an input), hold +0.9 ps fast and 2
+# slew misses, and an ECO in a session of its own routes every net again.
+export POST_DETAIL_ROUTE_TCL   = $(LEVEL_DIR)/drt_repair.tcl
