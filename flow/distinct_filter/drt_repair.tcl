@@ -21,8 +21,8 @@
 # after its first pass against 4,715 in the first route, 0 after the
 # second), with hold +0.5 to +5.5 ps in this session and setup unchanged.
 
-# Sign-off read setup 3.7 ps under the route stage on attempt 3k (+10.6
-# against +14.3 ps), and hold the same (-6.7 ps fast).
+# Setup aims 10 ps above zero, for the change in the wires that the second
+# detailed_route brings.
 set drt_setup_target 10.0
 set drt_hold_target  5.0
 set drt_slew_margin  10
@@ -46,12 +46,21 @@ proc drt_summary {} {
   return [join $text "; "]
 }
 
+# The constraints are read once the extraction is loaded, and the
+# extraction again after them, as sign-off reads them. The port budgets
+# count from the register nearest the mean clock arrival, which the
+# constraints pick as they are read: read before the extraction, on
+# attempt 3l, they gave s_axis_tkeep[18] to u_input.in_partial[2] -1.6 ps
+# of setup where sign-off read -23.6 ps.
 source flow/lib/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
+drt_parasitics 5_2_route_before_repair
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-drt_parasitics 5_2_route_before_repair
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_before_repair.spef
+}
 puts "drt repair: before, [drt_summary]"
 
 set setup_short [expr {[sta::worst_slack -max] < $drt_setup_target}]
