@@ -25,8 +25,10 @@ top_synth_inputs     = $(wildcard rtl/*.sv) flow/$(TOP)/config.mk $(TOP_VIEWS) \
                        $(wildcard constraints/$(TOP)/*.sdc)
 # config.mk is read by every stage (REMOVE_ABC_BUFFERS, PLACE_DENSITY and
 # the rest), and synthesis passes on only the hash of its netlist, so the
-# floorplan counts config.mk again.
-top_floorplan_inputs = flow/$(TOP)/config.mk flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl \
+# floorplan counts config.mk again, and the partitions' views too: attempt
+# 3l kept the floorplan of 3k, whose store abstract had scan_out[0] 0.384 um
+# away from store10's, and LVS found that net open.
+top_floorplan_inputs = $(TOP_VIEWS) flow/$(TOP)/config.mk flow/$(TOP)/setup.tcl flow/$(TOP)/floorplan.tcl \
                        flow/$(TOP)/blocks.tcl flow/$(TOP)/fences.tcl flow/$(TOP)/ring_bus.tcl flow/$(TOP)/pins.tcl \
                        flow/$(TOP)/pdn.tcl flow/scripts/scan_replace.tcl
 top_place_inputs     = flow/$(TOP)/place.tcl flow/scripts/top_scan_stitch.tcl \

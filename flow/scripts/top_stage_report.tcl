@@ -32,11 +32,6 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
     set ::clock_tree_built 0
   }
 }
-read_sdc $sdc
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
-
 switch $parasitics {
   placement {
     estimate_parasitics -placement
@@ -59,9 +54,31 @@ switch $parasitics {
     set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] stage_report_[pid].spef]
     write_spef $spef
     read_spef $spef
+  }
+}
+
+# The constraints are read after the parasitics, and the parasitics again
+# after them, as sign-off reads them. The port budgets count from the
+# register nearest the mean clock arrival, picked as the constraints are
+# read: read first, on attempt 3l's final layout, s_axis_tkeep[18] to
+# u_input.in_partial[2] read -1.6 ps of setup where sign-off read -23.6 ps.
+read_sdc $sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+switch $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_route {
+    estimate_parasitics -global_routing
+  }
+  extracted {
+    read_spef $spef
     file delete $spef
   }
 }
+
 puts "top report: $corner corner, $sdc, $parasitics parasitics,\
   [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks"
 
