@@ -633,3 +633,94 @@ result was not kept: the ECO stage passes the routed database on again
 wires needs the router to keep them, which it did not in a session of its
 own; a repair in the detailed routing session itself, before the router
 writes its database, was not tried.
+
+11. Store10 Views, Bus Repeaters and Port Leaves (Attempt 3l)
+=============================================================
+
+Attempt 3l ran from synthesis on the views of store10 (runs/partition_signoff.rst,
+section 2.9) and bank6, with two changes at the clock tree stage, each
+from a top3k report:
+
+* Repeaters on every signal wire over 150 um (clock.tcl, before the tree
+  stage's repair). Of top3k's 44 slow-corner slew misses, the 12 that
+  were probed were inverters of the row buses to u_bank1 and u_bank3 and
+  of a reset feed, each driving 280 to 330 um of wire alone, and one AND
+  gate's input (_55436_/B); the other names are of the same groups. The
+  extraction gave those wires about 0.29 fF/um with their bus neighbours,
+  where the estimates take 0.17, so no stage saw them over the limit.
+  The stage inserted 645 repeaters on 315 nets; the resizer warned that
+  a limit under 151 um costs delay (RSZ-0065).
+* Free port leaves aimed at the register mean. On top3k the east block's
+  free port leaf (u_spill's flags and counters) was aimed 45 ps late with
+  the gates, and came out at +45 to +47 ps, since its estimate had no
+  error; the gates keep their bias (late_leaves.tcl).
+
+.. code-block:: text
+
+                                   3k                          3l
+   tree stage, slow                setup +22.7, hold +24.5      setup +23.3, hold +24.3
+   tree stage, fast hold           +18.0                        +16.9
+   global route, stage report      setup +24.0, hold +6.0 fast  setup +8.1, hold -5.5 fast
+                                                                (1 endpoint)
+   detailed route markers          28,096 ... 2  2  0 (it. 7)   27,628  5,790  4,767  245  22
+                                                                8  6  6  0 (it. 8, 5,420 s)
+   route stage, stage report       setup +14.3, hold -6.7 fast  setup -12.5, hold +0.9 fast
+   ECO session                     44 slew misses               2 slew misses
+
+Sign-off with ``--only slack,electrical,clocks,levels`` on 3l's final
+layout (build/signoff_runs/top3l_quick):
+
+.. code-block:: text
+
+   slack        setup -23.6 ps, s_axis_tkeep[18] to u_input.in_partial[2],
+                5 of 25,091 endpoints; hold met at every corner
+   electrical   2 slew pins at the slow corner (_55436_/B 0.393 ns,
+                u_crossbar.g_bank[0].u_queue.row_key[8] 0.324 ns), 1 typical,
+                1 fast (top3k: 44, 1, 1)
+
+The stage report had read that path at -1.6 ps. Read again in two sessions
+on the same database and SPEF, the path gave -1.6 ps with the constraints
+read before the parasitics, as the stage reports read them, and -23.6 ps
+with the constraints read after them, as sign-off reads them: the port
+budgets count from the register nearest the mean clock arrival, which the
+constraints pick when they are read. The stage reports keep that order
+(flow/scripts/top_stage_report.tcl), so their input-path figures are
+optimistic; the repair scripts below read the constraints after the
+extraction.
+
+The worst remaining slew pin is fed by a long-wire repeater (wire20789,
+BUFx24) over a net of two loads spanning 92 by 166 um; the other is one
+row bus bit.
+
+Flat timing of 3l (``make check-flat-timing``, ``make check-clock-levels``,
+with the bank6 and store10 netlists and parasitics; logs build/checks/top3l)
+put every bus within the bus plan: the row bus into u_bank3 went from
+-36.5 ps of setup and a bank share of 277.1 ps (top3k) to +210.2 ps and
+179.7 ps, the row bus into u_bank1 from a share of 259.8 to 155.9 ps, and
+every reset bus under its share. The flat misses are the same input path
+(-25.2 ps at the slow corner) and -0.9 ps of hold at the fast corner on a
+scan link between receive FIFO registers, which sign-off's own timing of the
+top read at +0.9 ps. The clock offsets across the buses stayed over 30 ps
+on 8 buses at the slow corner and 6 at the fast, most of them between the
+store and the banks (the store's registers some 40 ps after the banks').
+
+Attempt 3l ran from the clock tree stage: synthesis ran again on store10's
+views, but it hands on only the hash of its netlist, which had not
+changed, and the floorplan did not count the views, so the floorplan and
+placement of 3k, made with store7's abstract, were kept. Sign-off's
+macros check found 9 differences between that abstract and store10's
+views, and its LVS one open net, u_verify/scan_out[0], whose pin store10's
+floorplan had moved by 0.384 um to keep off its new M5 straps. The
+floorplan stage now counts the partitions' views (mk/top.mk).
+
+A repair inside the detailed routing session was then written
+(drt_repair.tcl, POST_DETAIL_ROUTE_TCL) and tried on the verify store's
+global route in a scratch folder at 3 threads. In that session the
+router still holds its routes: after one hold buffer, its second
+detailed_route counted 23 markers after the first pass (the first route:
+4,715) and 0 after the second, with the wire length unchanged (106,801 um
+against 106,794 um), and hold read +0.5 to +5.5 ps in that session. A
+first run of it on 3l's global route was stopped when the stale abstract
+was found. Attempt 3m, from the floorplan with the views counted and the
+in-session repair, was started and had not reached detailed routing when
+this record was written.

@@ -13,26 +13,24 @@ and AHB-Lite registers on a 500 MHz fabric clock.
 ![Top level at GDS](runs/top3_final.png)
 
 The picture shows the top level's third layout at GDS as detailed routing
-left it (attempt 3k, sign-off run top3k): the west block (input, hash,
+left it (attempt 3l, sign-off run top3l): the west block (input, hash,
 crossbar, skid queues, and the AHB block at its north end), the four banks
-and the verify store in the middle, and the east block (receive FIFOs,
-merge and spill output).
+and the verify store in the middle, the east block (receive FIFOs, merge
+and spill output), and the bus repeaters in the north and south channels.
 
-**The design is not signed off.** fingerprint_bank signs off (run bank6,
-SIGNOFF PASS, on the layout that the top uses), and so does verify_store
-(run store10, SIGNOFF PASS, with the request bus budget of the bus plan's
-section 4). The top-level run top3k below used the store's earlier layout
-(store7, SIGNOFF OPEN then). The top level's third
-layout, from the current RTL and the partitions' views, went to GDS again
-with its port registers aimed by the estimates' measured bias, long clock
-leaves split and repair on the global route (attempt 3k), and through a
-whole `signoff run` (top3k): 23 checks pass, routing (0 markers), LVS,
-DRC, IR, clock slew and setup among them; it misses hold by 6.7 ps at the
-fast corner (10 endpoints), slew at 44 pins, and port skew by 0.008 ps on
-one register; levels stays open while the store is open
-(runs/top_layout3.rst, section 10, and runs/top3k_excerpt.txt). An ECO
-with a reroute of every net met hold on attempt 3k but fell to -88.4 ps of
-setup, and was not kept. RTL freeze is not declared.
+**The design is not signed off.** fingerprint_bank (run bank6) and
+verify_store (run store10) sign off with SIGNOFF PASS. The top level went to
+GDS again on store10's views (attempt 3l, runs/top_layout3.rst, section 11):
+with repeaters on every wire over 150 um, every inter-partition bus now meets
+flat timing, and hold, port skew and clock slew pass in its whole sign-off
+run (top3l). It misses setup by 23.6 ps on 5 endpoints (s_axis inputs into
+u_input and two sums of u_hash lane 3) and slew on 2 pins. Attempt 3l also
+kept 3k's floorplan, whose store abstract predates store10's, so its macros
+check and LVS (one open net, to the store's moved scan_out[0]) fail. The
+flow now counts the partitions' views at the floorplan and repairs setup,
+hold and slew inside the detailed routing session (drt_repair.tcl); the
+next attempt (3m) was started from the floorplan on that flow and had not
+reached sign-off. RTL freeze is declared at commit f94d64c.
 
 ## Targets and measured results
 
@@ -41,7 +39,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | third layout, attempt 3k: +22.7 ps after the clock tree with hold +24.5 ps slow and +18.0 ps fast; attempt 3j: -166.7 ps at placement, +22.8 ps after the clock tree with hold +24.5 ps slow and +17.2 ps fast; attempt 3i: +27.9 ps after the tree; second layout: -6.5 ps after the tree | top place, cts (flow reports, runs/top_layout3.rst, runs/top_closure.rst) |
+| Placed timing, top's own paths, slow corner | WNS >= -47 ps (5%) | third layout, attempt 3l: +23.3 ps after the clock tree with hold +24.3 ps slow and +16.9 ps fast; attempt 3k: +22.7 ps after the clock tree with hold +24.5 ps slow and +18.0 ps fast; attempt 3j: -166.7 ps at placement, +22.8 ps after the clock tree with hold +24.5 ps slow and +17.2 ps fast; attempt 3i: +27.9 ps after the tree; second layout: -6.5 ps after the tree | top place, cts (flow reports, runs/top_layout3.rst, runs/top_closure.rst) |
 | Placed timing, fingerprint_bank | WNS >= -47 ps | -17.4 ps at placement, -2.5 ps after the clock tree | bank place, cts |
 | Placed timing, verify_store | WNS >= -47 ps | -7.2 ps after the clock tree | store cts |
 | fingerprint_bank sign-off, setup / hold | >= 0 | +0.3 ps / +6.1 ps after the ECO with slew repair and a 10 ps setup target (bank3 before: -1.1 ps / +2.5 ps) | bank5 (commit 1e3b30f flow) |
@@ -50,9 +48,9 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | verify_store IR drop | <= 0.75% | 0.611% (SRAMs at Liberty power plus 1.5 mW; M5 straps at half pitch); store7: 0.863% | store10, store7 |
 | verify_store slew | <= 0.32 ns | met (20% repair margin); store7: 0.3349 ns on 19 scan-enable pins | store10, store7 |
 | verify_store whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; record written | store10 |
-| Top level, global route | 0 overflow | third layout, attempt 3k: 0 overflow, setup +24.0 ps, hold +6.0 ps fast after its repair (stage report, grt_repair.tcl); attempt 3j without repair: 33.2% used, setup -4.5 ps, hold -5.6 ps (3i: 36.3%, setup -322.2 ps) | top grt (flow report, runs/top_layout3.rst) |
-| Top level, detailed route | 0 markers | third layout, attempt 3k: 0 markers after iteration 7 (route stage 4,578 s at 12 threads); attempt 3j: 7 markers after iteration 5 (3i: 119); first layout: 0 markers after 8,723 s | top route (flow), top3k routing check |
-| Top level, final layout, slow setup / fast hold | >= 0 | third layout, attempt 3k as routed: +10.6 ps / -6.7 ps (10 endpoints, the east block's spill, merge and receive FIFO registers), shift mode the same (top3k); attempt 3j: -4.1 / -5.1 ps (top3j); attempt 3i: -377.5 / -20.8 ps (top3i); second layout: -63.0 / -7.1 ps (top2) | top3j |
+| Top level, global route | 0 overflow | third layout, attempt 3l: 0 overflow, setup +8.1 ps, hold -5.5 ps fast (1 endpoint) after its repair (stage report); attempt 3k: 0 overflow, setup +24.0 ps, hold +6.0 ps fast after its repair (stage report, grt_repair.tcl); attempt 3j without repair: 33.2% used, setup -4.5 ps, hold -5.6 ps (3i: 36.3%, setup -322.2 ps) | top grt (flow report, runs/top_layout3.rst) |
+| Top level, detailed route | 0 markers | third layout, attempt 3l: 0 markers after iteration 8 (route stage 5,420 s at 12 threads); attempt 3k: 0 markers after iteration 7 (route stage 4,578 s at 12 threads); attempt 3j: 7 markers after iteration 5 (3i: 119); first layout: 0 markers after 8,723 s | top route (flow), top3k routing check |
+| Top level, final layout, slow setup / fast hold | >= 0 | third layout, attempt 3l as routed: -23.6 ps (5 endpoints) / +0.9 ps, shift mode the same (top3l); attempt 3k as routed: +10.6 ps / -6.7 ps (10 endpoints, the east block's spill, merge and receive FIFO registers), shift mode the same (top3k); attempt 3j: -4.1 / -5.1 ps (top3j); attempt 3i: -377.5 / -20.8 ps (top3i); second layout: -63.0 / -7.1 ps (top2) | top3j |
 | Top level, whole sign-off run | pass | third layout, attempt 3k as routed: 23 checks pass, routing (0 markers), LVS (0 shorts), DRC, clock slew and IR among them (VDD 1.910%, VSS 1.558% at the verify store, 201.6 mW in all); fails slack (hold -6.7 ps fast), clocks (port skew 46.908 ps against 46.9 at the slow corner, 1 of 924 port registers); open electrical (44 slew pins, worst 0.409 ns), levels (the store is open); routing, LVS and the clock slew failed only on pending rows with nothing left under them, since removed; top3j: 22 pass, 7 markers, 1 short, port skew 53.7 ps, setup -4.1 ps (runs/top3k_excerpt.txt, runs/top3j_excerpt.txt) | top3k (build/signoff/distinct_filter) |
 | Sustained rows per cycle, 1,024 random keys | >= 3.0 | 3.28 at depth 8, 3.280 at depth 24 | bench4; `make sustained` |
 | Verify round trip | <= 8 cycles | 5 cycles at each of u_bank0..u_bank3 | `make round-trip` |
