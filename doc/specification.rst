@@ -506,7 +506,9 @@ west and east blocks, 11,340 um2 in all. They were planned to hold about
 3,700 um2 of cells. The first synthesis gives about 5,750 um2 for the top's
 own logic and register file with flops of scan-flop size, 51% of that area.
 These regions are first estimates. The banks of section 4.4 are larger, and
-the outline is fixed at RTL freeze from the synthesized areas.
+the outline is fixed at RTL freeze from the synthesized areas. At RTL freeze
+the floorplan gives an outline of 376.32 x 188.16 um (70,808 um2) with 12 um
+channels, a west block 56.1 um wide and an east block 24.7 um wide.
 
 5.2 Macros and Pins
 -------------------

@@ -2,19 +2,19 @@ name,figure,value
 distinct_filter,bench_rows_per_cycle,3.28
 distinct_filter,bench_workload_end_ns,3677.4
 distinct_filter,bench_workload_start_ns,199.4
-distinct_filter,cell_area_um2,9294.68
+distinct_filter,cell_area_um2,9474
 distinct_filter,core_area_um2,69495
 distinct_filter,die_area_um2,70808.4
 distinct_filter,excepted_endpoints,992
 distinct_filter,exceptions,21
-distinct_filter,hold_slack_ns,-0.006666
+distinct_filter,hold_slack_ns,0.000914
 distinct_filter,max_delays_ns,0.938
 distinct_filter,period_ns,0.938
-distinct_filter,power_mw,201.569
-distinct_filter,setup_slack_ns,0.010608
+distinct_filter,power_mw,201.753
+distinct_filter,setup_slack_ns,-0.023601
 distinct_filter,synth_cells,40623
 distinct_filter,timed_endpoints,51445
-distinct_filter,wire_length_um,642010
+distinct_filter,wire_length_um,649501
 fingerprint_bank,bench_rows_per_cycle,3.28
 fingerprint_bank,bench_workload_end_ns,3677.4
 fingerprint_bank,bench_workload_start_ns,199.4

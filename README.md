@@ -51,18 +51,18 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | Top level, global route | 0 overflow | third layout, attempt 3l: 0 overflow, setup +8.1 ps, hold -5.5 ps fast (1 endpoint) after its repair (stage report); attempt 3k: 0 overflow, setup +24.0 ps, hold +6.0 ps fast after its repair (stage report, grt_repair.tcl); attempt 3j without repair: 33.2% used, setup -4.5 ps, hold -5.6 ps (3i: 36.3%, setup -322.2 ps) | top grt (flow report, runs/top_layout3.rst) |
 | Top level, detailed route | 0 markers | third layout, attempt 3l: 0 markers after iteration 8 (route stage 5,420 s at 12 threads); attempt 3k: 0 markers after iteration 7 (route stage 4,578 s at 12 threads); attempt 3j: 7 markers after iteration 5 (3i: 119); first layout: 0 markers after 8,723 s | top route (flow), top3k routing check |
 | Top level, final layout, slow setup / fast hold | >= 0 | third layout, attempt 3l as routed: -23.6 ps (5 endpoints) / +0.9 ps, shift mode the same (top3l); attempt 3k as routed: +10.6 ps / -6.7 ps (10 endpoints, the east block's spill, merge and receive FIFO registers), shift mode the same (top3k); attempt 3j: -4.1 / -5.1 ps (top3j); attempt 3i: -377.5 / -20.8 ps (top3i); second layout: -63.0 / -7.1 ps (top2) | top3j |
-| Top level, whole sign-off run | pass | third layout, attempt 3k as routed: 23 checks pass, routing (0 markers), LVS (0 shorts), DRC, clock slew and IR among them (VDD 1.910%, VSS 1.558% at the verify store, 201.6 mW in all); fails slack (hold -6.7 ps fast), clocks (port skew 46.908 ps against 46.9 at the slow corner, 1 of 924 port registers); open electrical (44 slew pins, worst 0.409 ns), levels (the store is open); routing, LVS and the clock slew failed only on pending rows with nothing left under them, since removed; top3j: 22 pass, 7 markers, 1 short, port skew 53.7 ps, setup -4.1 ps (runs/top3k_excerpt.txt, runs/top3j_excerpt.txt) | top3k (build/signoff/distinct_filter) |
+| Top level, whole sign-off run | pass | third layout, attempt 3l as routed: SIGNOFF FAIL, 25 checks pass, hold, clocks (port skew and clock slew), levels, routing (0 markers), DRC and IR (VDD 1.907%, 201.8 mW) among them; open slack (setup -23.6 ps, 5 endpoints) and electrical (2 slew pins at the slow corner, 1 typical, 1 fast); failed macros and LVS (1 open net) on the stale store abstract (runs/top3l_excerpt.txt, runs/top_layout3.rst section 11); attempt 3k: third layout, attempt 3k as routed: 23 checks pass, routing (0 markers), LVS (0 shorts), DRC, clock slew and IR among them (VDD 1.910%, VSS 1.558% at the verify store, 201.6 mW in all); fails slack (hold -6.7 ps fast), clocks (port skew 46.908 ps against 46.9 at the slow corner, 1 of 924 port registers); open electrical (44 slew pins, worst 0.409 ns), levels (the store is open); routing, LVS and the clock slew failed only on pending rows with nothing left under them, since removed; top3j: 22 pass, 7 markers, 1 short, port skew 53.7 ps, setup -4.1 ps (runs/top3k_excerpt.txt, runs/top3j_excerpt.txt) | top3l (build/signoff/distinct_filter), top3k |
 | Sustained rows per cycle, 1,024 random keys | >= 3.0 | 3.28 at depth 8, 3.280 at depth 24 | bench4; `make sustained` |
 | Verify round trip | <= 8 cycles | 5 cycles at each of u_bank0..u_bank3 | `make round-trip` |
 | Bench runs | 12 of 12 | 12 of 12 pass | bench4 |
 | Coverage, lines / branches | >= 90% | 100% / 100% | tb_top_bytes |
 | Mutants, top level (all / control) | 85% / 70% | 93.3% / 100% | tb_top_bytes |
 | Mutants, verify_store level | 85% | 93.3% / 100% control with the store-level bench (extra bench, which does not count at a release) | store_tb_mut, store5 |
-| Scan shift, every level | every chain flushed | 10 chains (bank), 3 chains (store), and the top's 56 chains on attempt 3k's final netlist with the partitions': 40,876 of 40,876 scan flops flushed | `make check-scan` after top3k |
-| IR drop summed over the levels | <= 3% | top 1.910% + bank 0.504% = 2.413%; top 1.910% + store 0.863% = 2.773% (top3k, bank6, store7; top3j the same); top2: 3.774% and 4.134% | `make check-ir` after top3k |
-| Flat timing and clock arrival across the levels | >= 0; buses within the plan; 30 ps across each bus | attempt 3k (top3k, bank6, store7 netlists and parasitics): func setup -36.5 ps on the row bus into u_bank3 (bank share 277.1 of 235 ps), hold -8.7 ps fast, shift the same; the row bus into u_bank1 and the reset bus into u_bank3 over their shares (259.8 and 236.6 of 235 ps); 7 bus clock offsets over 30 ps at the slow corner (worst -61.9 ps, reset at u_bank0) and 4 at the fast (worst +58.3 ps); top3j: -42.0 ps, 8 and 3 offsets; top3i: -377.5 ps, 2 and 0; top2: -113.2 ps, 17 and 14 (logs build/checks/top3k) | `make check-flat-timing`, `make check-clock-levels` |
-| SLVT share | <= 32% | 0% (LVT only), top3k | `make check-slvt` |
-| M7 reservation | one third free | 1,984 of 5,880 tracks (33.74%) on attempt 3k's final layout (3j the same) | `make check-m7` |
+| Scan shift, every level | every chain flushed | 10 chains (bank), 3 chains (store10), and the top's 56 chains on attempt 3l's final netlist with the partitions': 40,876 of 40,876 scan flops flushed | `make check-scan` after top3l |
+| IR drop summed over the levels | <= 3% | top 1.907% + bank 0.504% = 2.410%; top 1.907% + store 0.611% = 2.518% (top3l, bank6, store10); top3k with store7: 2.413% and 2.773% | `make check-ir` after top3l |
+| Flat timing and clock arrival across the levels | >= 0; buses within the plan; 30 ps across each bus | attempt 3l (top3l, bank6, store10 netlists and parasitics): every inter-partition bus within the bus plan (row bus into u_bank3 +210.2 ps, share 179.7 of 235 ps); func setup -25.2 ps on the top-internal input path into u_input.in_partial[2], hold -0.9 ps fast on a scan link between receive FIFO registers, shift the same; 8 bus clock offsets over 30 ps at the slow corner (worst -52.6 ps, row at u_bank2) and 6 at the fast (worst +55.1 ps, reset at u_bank3); top3k: -36.5 ps on the row bus into u_bank3 (share 277.1 ps), 7 and 4 offsets (logs build/checks/top3l) | `make check-flat-timing`, `make check-clock-levels` |
+| SLVT share | <= 32% | 0% (LVT only), top3l | `make check-slvt` |
+| M7 reservation | one third free | 1,984 of 5,880 tracks (33.74%) on attempt 3l's final layout (3k the same) | `make check-m7` |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% at placement | `make check-floorplan` |
 | Landing checks | pass | `.ci/run` passed from clean clones of commits 3a43777, c2527cd and 769e69d (about 17 to 18 minutes each), at NUM_CORES=3 with an empty HOME (function checks, coverage and mutants, bank placement, early runs, floorplan check) | `.ci/run` |
 | REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
@@ -76,32 +76,35 @@ Murphi models of the bank protocol and pipeline (`make model`); the full RTL
 at REPLAY_DEPTH 8, with the top's placed timing inside 5% of the period; the
 testbench (12 of 12 runs), reference model, coverage and top-level mutants,
 now in CI; both partitions through detailed routing, ECO, GDS and views, with
-whole sign-off runs, the bank signed off (bank6); the top's third layout
-through GDS and whole sign-off runs (top3j, top3k); the IR sum over the levels;
-the project's own target checks.
+whole sign-off runs, both signed off (bank6, store10); the top's third
+layout through GDS and whole sign-off runs (top3j, top3k, top3l), with every
+inter-partition bus within the bus plan in flat timing; the IR sum over the
+levels; the project's own target checks; RTL freeze (commit f94d64c, outline
+376.32 x 188.16 um).
 
 Open, each with its figure in `signoff/pending`:
 
-- Top level, third layout (attempt 3k, run top3k), at GDS as detailed
-  routing left it: hold -6.7 ps at the fast corner (10 endpoints in the
-  east block), 44 slew pins, and port skew 0.008 ps over the limit on one
-  spill register at the slow corner. The ECO stage passes the routed
-  database on: the router keeps no wires of a database that it did not
-  route, and on attempt 3k a repair with every net routed again met hold
-  but read setup -88.4 ps (runs/top_layout3.rst, section 10).
-- Flat timing: the row bus into u_bank3 misses setup by 36.5 ps and takes
-  277.1 of its 235 ps inside the bank; the row bus into u_bank1 and the
-  reset bus into u_bank3 are over their shares; 7 bus clock offsets over
-  30 ps at the slow corner and 4 at the fast.
-- The top's levels check on top3k was open while the store was open; the
-  store has since signed off (store10), and the top is being laid out
-  again on its views.
+- Top level, third layout (attempt 3l, run top3l), at GDS as detailed
+  routing left it: setup -23.6 ps at the slow corner on 5 endpoints (s_axis
+  inputs into u_input, whose hold delay narrows their window, and two sums
+  of u_hash lane 3) and 2 slew pins; macros and LVS fail because 3l kept
+  3k's floorplan with store7's abstract (fixed in the flow). The repair for
+  the last misses now runs inside the detailed routing session
+  (drt_repair.tcl), since an ECO in a session of its own routes every net
+  again (runs/top_layout3.rst, sections 10 and 11); attempt 3m, from the
+  floorplan, has not reached sign-off.
+- Flat timing (3l): the top-internal input path above (-25.2 ps), -0.9 ps of
+  hold on one scan link, and 8 and 6 bus clock offsets over 30 ps, most
+  between the store and the banks.
+- The stage reports and the ECO session read the port constraints before
+  the parasitics, which picks another reference register than sign-off
+  does; the top's stage report is fixed (attempt 3m on), the partitions'
+  stage reports and eco.tcl are not.
 - verify_store-level mutants: 73.3% by the store's own bench alone, which
   the sign-off command counts at a release, 93.3% with the top's bench;
   mutants 1 and 15 (a register file's write clock inverted) survive.
 - A transfer driven while hresetn is low (outside AHB-Lite) is held and
   completed after the reset; `make ahb-in-reset` shows it.
-- RTL freeze is not declared.
 
 ## Tools
 
