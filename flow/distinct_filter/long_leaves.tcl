@@ -152,3 +152,9 @@ proc split_long_leaves {span_limit gap_limit} {
 }
 
 split_long_leaves $split_span $split_gap
+
+# The new leaf buffers were made in the database, so the wire estimates are
+# made again before the next timing query: on attempt 3m's first tree stage
+# the query after three splits stopped with EST-0104 (inconsistent
+# parasitics state).
+estimate_parasitics -placement
