@@ -722,5 +722,9 @@ detailed_route counted 23 markers after the first pass (the first route:
 against 106,794 um), and hold read +0.5 to +5.5 ps in that session. A
 first run of it on 3l's global route was stopped when the stale abstract
 was found. Attempt 3m, from the floorplan with the views counted and the
-in-session repair, was started and had not reached detailed routing when
-this record was written.
+in-session repair, placed (setup -141.2 ps at placement, ideal clocks) and
+then stopped in its tree stage with EST-0104 (inconsistent parasitics
+state) at the first timing query after long_leaves.tcl had split three
+leaves in the database (3l split one); the script now estimates the wires
+again after its splits. The tree stage was started again and had not
+finished when this record was written.

@@ -64,7 +64,7 @@ folder (build/signoff_runs/NAME); the run records are in `runs/`.
 | SLVT share | <= 32% | 0% (LVT only), top3l | `make check-slvt` |
 | M7 reservation | one third free | 1,984 of 5,880 tracks (33.74%) on attempt 3l's final layout (3k the same) | `make check-m7` |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% at placement | `make check-floorplan` |
-| Landing checks | pass | `.ci/run` passed from clean clones of commits 3a43777, c2527cd and 769e69d (about 17 to 18 minutes each), at NUM_CORES=3 with an empty HOME (function checks, coverage and mutants, bank placement, early runs, floorplan check) | `.ci/run` |
+| Landing checks | pass | `.ci/run` passed from clean clones of commits f551180, c5b4bba and ae238e2 (about 16 to 17 minutes each), at NUM_CORES=3 with an empty HOME (function checks, coverage and mutants, bank placement, early runs, floorplan check); later commits change the top's clock tree script and records, which CI does not run | `.ci/run` |
 | REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
 
 ![fingerprint_bank at GDS](runs/bank_final.png)
