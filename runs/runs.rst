@@ -83,6 +83,8 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-26  distinct_filter   route (3l)      -12.5     -16.8    +0.9    n/a       0      9,474      top_layout3.rst 11
 2026-12-26  verify_store      route trial     +28.8     0        +5.5    n/a       0      1,593      top_layout3.rst 11 (drt_repair.tcl)
 2026-12-26  distinct_filter   sign-off top3l  -23.6     -60.9    +0.9    n/a       0      9,474      top_layout3.rst 11, top3l_excerpt.txt
+2026-12-26  distinct_filter   clock tree 3m   -2.5      -2.5     +16.9   n/a       n/a    9,665      top_layout3.rst 11
+2026-12-26  distinct_filter   global rt (3m)  +16.4     0        -1.5    0         n/a    9,734      top_layout3.rst 11
 ==========  ================  ==============  ========  =======  ======  ========  =====  =========  =====================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

@@ -726,5 +726,20 @@ in-session repair, placed (setup -141.2 ps at placement, ideal clocks) and
 then stopped in its tree stage with EST-0104 (inconsistent parasitics
 state) at the first timing query after long_leaves.tcl had split three
 leaves in the database (3l split one); the script now estimates the wires
-again after its splits. The tree stage was started again and had not
-finished when this record was written.
+again after its splits. Started again from the tree stage (make top-grt),
+with the stage reports now reading the constraints after the parasitics:
+
+.. code-block:: text
+
+                                   3l                           3m
+   top register mean, tree stage   585.3 ps                     669.5 ps (2 root delay buffers)
+   tree stage, slow                setup +23.3, hold +24.3      setup -2.5 (u_input.in_partial[2]),
+                                                                hold +22.1
+   tree stage, fast hold           +16.9                        +16.9
+   global route, stage report      setup +8.1, hold -5.5 fast   setup +16.4, hold -1.5 fast
+                                   (constraints read first)     (TNS -7.8 ps), 0 overflow
+
+The tree stage's figure for 3m is the first that reads the input path as
+sign-off does. Detailed routing, with the repair in its session, had not
+been started when this record was written: it takes about 90 minutes at
+12 threads, and the global route database is kept for it.

@@ -29,8 +29,8 @@ kept 3k's floorplan, whose store abstract predates store10's, so its macros
 check and LVS (one open net, to the store's moved scan_out[0]) fail. The
 flow now counts the partitions' views at the floorplan and repairs setup,
 hold and slew inside the detailed routing session (drt_repair.tcl); the
-next attempt (3m) was started from the floorplan on that flow and had not
-reached sign-off. RTL freeze is declared at commit f94d64c.
+next attempt (3m) was started from the floorplan on that flow and reached
+global routing. RTL freeze is declared at commit f94d64c.
 
 ## Targets and measured results
 
@@ -92,7 +92,8 @@ Open, each with its figure in `signoff/pending`:
   the last misses now runs inside the detailed routing session
   (drt_repair.tcl), since an ECO in a session of its own routes every net
   again (runs/top_layout3.rst, sections 10 and 11); attempt 3m, from the
-  floorplan, has not reached sign-off.
+  floorplan, reached global routing (setup +16.4 ps, hold -1.5 ps fast, 0
+  overflow) and has not been routed in detail.
 - Flat timing (3l): the top-internal input path above (-25.2 ps), -0.9 ps of
   hold on one scan link, and 8 and 6 bus clock offsets over 30 ps, most
   between the store and the banks.
