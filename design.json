@@ -27,6 +27,7 @@
     "rtl/top_event_count.sv",
     "rtl/top_hash_lane.sv",
     "rtl/top_hash_pipeline.sv",
+    "rtl/top_hold_queue.sv",
     "rtl/top_input_stage.sv",
     "rtl/top_merge.sv",
     "rtl/top_partition_reset.sv",

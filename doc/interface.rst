@@ -26,7 +26,7 @@ Name                 Width        Dir    Clock      Meaning
 core_clk             1            in     (clock)    Core clock, 938 ps
 core_rst_n           1            in     (async)    Core reset, active low
 hclk                 1            in     (clock)    AHB clock, 2.0 ns, asynchronous to core_clk
-hresetn              1            in     (async)    AHB reset, active low
+hresetn              1            in     hclk       AHB reset, active low, released on an hclk edge
 s_axis_tdata         256          in     core_clk   Four 64-bit keys, lane i at [64i+63:64i]
 s_axis_tuser         128          in     core_clk   Four 32-bit row IDs, lane i at [32i+31:32i]
 s_axis_tkeep         32           in     core_clk   Byte enables, lane i at [8i+7:8i]
@@ -257,7 +257,7 @@ not changed by a clear.
 -------------
 
 The slave follows AHB-Lite. An address phase is sampled on an hclk edge where
-ahb_hsel, ahb_htrans[1] and ahb_hready are high. SEQ is treated as NONSEQ and
+ahb_hsel, ahb_htrans[1], ahb_hready and hresetn are high. SEQ is treated as NONSEQ and
 BUSY as IDLE. Every OKAY transfer completes with no wait state, except in the
 two cases below that insert wait states.
 
@@ -490,15 +490,14 @@ disturbed, and its rows, records and counters are exactly as without the
 reset. While hresetn is low, ahb_hreadyout is 1 and ahb_hresp is 0, from
 the third hclk edge after hresetn falls.
 
-AHB-Lite has the master drive HTRANS IDLE while hresetn is low, and the
-register file relies on that. It sees hresetn only through its two-stage
-synchronizer, so it cannot tell an address phase sampled while hresetn is low
-from one sampled on the first edges after it rises (section 7.3). A transfer
-driven during the last cycles of the reset is therefore held with
-ahb_hreadyout low and completed once the register file has left reset. This
-is a listed miss: the specification first required that no address phase be
-sampled while hresetn is low, and scripts/ahb_in_reset.sh still checks it and
-fails.
+AHB-Lite releases HRESETn on an HCLK edge. The register file samples the
+hresetn pin itself as data with the address phase, as it samples ahb_htrans,
+and an address phase sampled while hresetn is low is not a transfer: it gets
+no wait state, no ERROR and has no effect, whatever the master drives. One
+sampled on the first edges after hresetn rises is a transfer (section 7.3).
+hresetn may fall at any time; an address phase sampled on the edge where it
+falls may be taken or dropped, and the reset that follows clears the
+register file's transfer state either way.
 
 7.3 Access Right After hresetn
 ------------------------------

@@ -88,7 +88,19 @@ the beat that ready of cycle c may still let in, leaves an entry free. With
 a beat taken in every cycle the count stays at one and ready stays high, so
 the input keeps its full rate. The input register was added when the top's
 first placement missed timing by 404 ps on paths from s_axis_tvalid, tlast
-and tkeep through the scan control and the hold queue's clock gates. A beat
+and tkeep through the scan control and the hold queue's clock gates. Every
+s_axis input bit lands in that register with no logic ahead of it: tkeep is
+registered as it comes, and the lanes' full and partial flags are taken from
+the registered bits, and tvalid is registered in every cycle beside a copy of
+s_axis_tready, so that in_valid is the registered tvalid and ready. With the
+flags taken ahead of the register, sign-off run top3l missed setup by 23.6 ps
+from s_axis_tkeep to the flags behind the hold buffers that the zero minimum
+input delay asks for. The one exception is the end-of-scan barrier (section
+7.1), where tvalid and tlast reach the ready register through two gates. The
+hold queue gives each lane its own copy of the read pointer, which selects
+that lane's slice of the head entry: one pointer for all four lanes drove
+some 400 select inputs across the west block, and its buffer tree took
+400 ps of the path into hash lane 3 (top3l, -12.5 ps). A beat
 without a full lane carries no row and is not held, although it is accepted
 and counted. Both hash stages advance together. A beat leaves hash stage 2
 only when every bank's skid queue has room for all of that beat's rows of

@@ -32,7 +32,7 @@ xcheck:
 model-check:
 	scripts/reference_model_check.sh
 
-# A listed miss: a transfer driven while hresetn is low (interface 7.2).
+# A transfer driven while hresetn is low is not accepted (interface 7.2).
 ahb-in-reset:
 	scripts/ahb_in_reset.sh
 

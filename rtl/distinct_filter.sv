@@ -626,6 +626,7 @@ module distinct_filter
     .hclk                 (hclk),
     .hclk_reset_n         (hclk_reset_n),
     .core_reset_in_hclk_n (core_reset_in_hclk_n),
+    .ahb_hresetn          (hresetn),
     .ahb_hsel             (ahb_hsel),
     .ahb_haddr            (ahb_haddr),
     .ahb_htrans           (ahb_htrans),

@@ -9,6 +9,7 @@ module register_block
   input  logic        hclk,
   input  logic        hclk_reset_n,
   input  logic        core_reset_in_hclk_n,
+  input  logic        ahb_hresetn,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -204,7 +205,13 @@ module register_block
   logic                 write_pending;
   logic                 legal;
 
-  assign accept  = ahb_hsel && ahb_hready && ahb_htrans[1];
+  // AHB-Lite releases HRESETn on an HCLK edge, so the raw pin is sampled
+  // here as data, timed as an AHB input, beside the address phase. A phase
+  // sampled while hresetn is low is not a transfer. One sampled on the
+  // first edges after hresetn rises, while the synchronized reset is still
+  // active inside the register file, is captured and completed with wait
+  // states (interface, sections 7.2 and 7.3).
+  assign accept  = ahb_hsel && ahb_hready && ahb_htrans[1] && ahb_hresetn;
   assign legal   = (ahb_hsize == SIZE_WORD) && (ahb_haddr[1:0] == 2'b00);
   assign waiting = !ahb_hreadyout && !ahb_hresp;
 

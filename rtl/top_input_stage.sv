@@ -37,26 +37,25 @@ module top_input_stage
   output logic                             idle
 );
 
-  localparam int DATA_LSB  = 0;
-  localparam int USER_LSB  = LANES * KEY_BITS;
-  localparam int VALID_LSB = USER_LSB + LANES * ID_BITS;
-  localparam int BEAT_BITS = VALID_LSB + LANES;
+  localparam int LANE_BITS  = 1 + ID_BITS + KEY_BITS;
   localparam int HOLD_DEPTH = 3;
 
   logic                 input_clk;
   logic                 in_valid;
+  logic                 in_tvalid;
+  logic                 ready_taken;
   logic                 in_last;
+  logic [LANES*8-1:0]   in_keep;
   logic [LANES-1:0]     in_full;
   logic [LANES-1:0]     in_partial;
   logic [LANES*KEY_BITS-1:0] in_data;
   logic [LANES*ID_BITS-1:0]  in_user;
-  logic [LANES-1:0]     lane_full;
-  logic [LANES-1:0]     lane_partial;
   logic [2:0]           full_count;
   logic [2:0]           partial_count;
   logic                 push;
   logic                 take;
-  logic [BEAT_BITS-1:0] head;
+  logic [LANES-1:0][LANE_BITS-1:0] hold_in;
+  logic [LANES-1:0][LANE_BITS-1:0] head;
   logic                 empty;
   logic [1:0]           count;
   logic [2:0]           count_next;
@@ -66,17 +65,16 @@ module top_input_stage
   // ==========================================================================
   // Input register
   // ==========================================================================
-  // The port beat is registered before any logic that decides on it. The
-  // register loads in every cycle in which s_axis_tready is high, so its
-  // clock gate is enabled from a register. in_valid marks a beat that was
-  // accepted, that is s_axis_tvalid and s_axis_tready in the cycle before.
-  // The lanes are qualified by tkeep on the way in, so only their full and
-  // partial flags are kept.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign lane_full[lane]    = &s_axis_tkeep[8*lane +: 8];
-    assign lane_partial[lane] = |s_axis_tkeep[8*lane +: 8] && !lane_full[lane];
-  end
-
+  // Every s_axis input bit lands in a port register with no logic ahead of
+  // it, so that its setup path from the port is only the wire and the hold
+  // buffers that the zero minimum input delay asks for. The data, user,
+  // keep and last bits load in every cycle in which s_axis_tready is high,
+  // so their clock gate is enabled from a register. tvalid is registered in
+  // every cycle, and s_axis_tready once more beside it: in_valid marks a
+  // beat that was accepted, that is s_axis_tvalid and s_axis_tready in the
+  // cycle before. The lanes are qualified by tkeep behind the register.
+  // The one exception is the end-of-scan barrier below, where tvalid and
+  // tlast reach the ready register through two gates.
   clock_gate u_input_gate (
     .clk       (clk),
     .enable    (s_axis_tready),
@@ -85,19 +83,27 @@ module top_input_stage
   );
 
   always_ff @(posedge input_clk) begin
-    in_last    <= s_axis_tlast;
-    in_full    <= lane_full;
-    in_partial <= lane_partial;
-    in_data    <= s_axis_tdata;
-    in_user    <= s_axis_tuser;
+    in_last <= s_axis_tlast;
+    in_keep <= s_axis_tkeep;
+    in_data <= s_axis_tdata;
+    in_user <= s_axis_tuser;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
+      in_tvalid   <= 1'b0;
+      ready_taken <= 1'b0;
     end else begin
-      in_valid <= s_axis_tvalid && s_axis_tready;
+      in_tvalid   <= s_axis_tvalid;
+      ready_taken <= s_axis_tready;
     end
+  end
+
+  assign in_valid = in_tvalid && ready_taken;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign in_full[lane]    = &in_keep[8*lane +: 8];
+    assign in_partial[lane] = |in_keep[8*lane +: 8] && !in_full[lane];
   end
 
   assign accept      = in_valid;
@@ -109,29 +115,33 @@ module top_input_stage
   // ==========================================================================
   // Hold queue
   // ==========================================================================
-  flop_fifo #(
-    .WIDTH (BEAT_BITS),
-    .DEPTH (HOLD_DEPTH)
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pack
+    assign hold_in[lane] = {in_full[lane], in_user[ID_BITS*lane +: ID_BITS], in_data[KEY_BITS*lane +: KEY_BITS]};
+  end
+
+  top_hold_queue #(
+    .LANES     (LANES),
+    .LANE_BITS (LANE_BITS),
+    .DEPTH     (HOLD_DEPTH)
   ) u_hold (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (push),
-    .push_data ({in_full, in_user, in_data}),
+    .push_data (hold_in),
     .pop       (beat_take),
     .pop_data  (head),
     .empty     (empty),
-    .full      (),
     .count     (count)
   );
 
-  assign beat_valid      = !empty;
-  assign beat_lane_valid = head[VALID_LSB +: LANES];
-  assign idle            = empty && !in_valid;
+  assign beat_valid = !empty;
+  assign idle       = empty && !in_valid;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_unpack
-    assign beat_key[lane] = head[DATA_LSB + KEY_BITS*lane +: KEY_BITS];
-    assign beat_id[lane]  = head[USER_LSB + ID_BITS*lane +: ID_BITS];
+    assign beat_lane_valid[lane] = head[lane][LANE_BITS-1];
+    assign beat_id[lane]         = head[lane][KEY_BITS +: ID_BITS];
+    assign beat_key[lane]        = head[lane][0 +: KEY_BITS];
   end
 
   // ==========================================================================
@@ -181,7 +191,7 @@ module top_input_stage
     end else begin
       inc_rows_in         <= in_valid ? full_count : 3'd0;
       inc_lanes_malformed <= in_valid ? partial_count : 3'd0;
-      inc_input_stall     <= s_axis_tvalid && !s_axis_tready;
+      inc_input_stall     <= in_tvalid && !ready_taken;
     end
   end
 

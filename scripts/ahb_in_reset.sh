@@ -6,8 +6,8 @@
 # Runs test=reset_hclk with +ahb_in_reset, which adds a CTRL write driven
 # while hresetn is low. AHB-Lite has the master drive HTRANS IDLE in reset,
 # so the stimulus lies outside the protocol and is not one of the sign-off
-# bench's runs. The check stays here as a listed miss (interface section
-# 7.2): the register file sees hresetn only through its synchronizer.
+# bench's runs. The register file samples the hresetn pin with the address
+# phase and must drop the write (interface section 7.2).
 
 set -u
 source "$(dirname "$0")/bench_common.sh"

@@ -2,7 +2,11 @@
 
 kind = "block"
 kit = "asap7"
-cells = 28000
+
+# Planned size set at RTL freeze to the synthesized count of the frozen RTL
+# (40,623 cells, its skid queues and receive FIFOs in flops); the
+# specification's first estimate was 14,000.
+cells = 41000
 
 [limits]
 ir_drop_pct = 2.25
@@ -86,3 +90,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_rows_per_cycle"
 min = 3.0
+
+# Outline fixed at RTL freeze: 376.32 x 188.16 um, a 2:1 rectangle
+
+[[goal]]
+figure = "die_area_um2"
+max = 70808.4

@@ -77,10 +77,10 @@ reason = "a spill record is 123 bits wide and the spill stream word 128, so its 
 # ============================================================================
 [[crossing]]
 scheme = "reset"
-from   = ["hresetn", "core_rst_n"]
-to     = ["u_reset_control.u_hclk_sync.stage1", "u_reset_control.u_core_sync.stage1", "u_east_reset_sync.stage1"]
+from   = ["core_rst_n"]
+to     = ["u_reset_control.u_core_sync.stage1", "u_east_reset_sync.stage1"]
 modes  = ["func"]
-reason = "each raw reset pin enters only its own domain's two-flop synchronizer; in test mode the pins drive the resets directly"
+reason = "the raw core reset pin enters only the core domain's two-flop synchronizers; in test mode the pins drive the resets directly. hresetn is timed as an AHB input on hclk (AHB-Lite releases it on an HCLK edge): the address-phase capture samples it as data, and it enters the hclk domain's reset through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -20,3 +20,11 @@ for {set bit 0} {$bit < $flow_hclk_scan_bit} {incr bit} {
   set_input_delay {*}$core_outside -min 0 [get_ports "scan_in\[$bit\]"]
 }
 set_input_delay {*}$hclk_outside -min 0 [get_ports "scan_in\[$flow_hclk_scan_bit\]"]
+
+# With test_mode free, hresetn also reaches the core_clk flops through the
+# test bypass of the reset control. Shift mode bounds that path to one
+# core_clk period from the pin (shift.sdc), where the functional mode gives
+# the pin an hclk input delay of 1000 ps; the flow's bound counts that
+# input delay, so that 938 ps are left for the path, as in shift mode.
+set_max_delay 1938 -from [get_ports hresetn] -to [get_clocks core_clk]
+

@@ -83,16 +83,23 @@ set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay  {*}$hclk_outside -max 1000 $ahb_inputs
 set_input_delay  {*}$hclk_outside -min 0    $ahb_inputs
+
+# AHB-Lite releases HRESETn on an HCLK edge. The address-phase capture
+# samples the raw pin as data beside HTRANS (interface, section 7.2), so
+# hresetn is timed as an AHB input under the same budget, into that capture
+# and into the first stage of its own synchronizer.
+set_input_delay  {*}$hclk_outside -max 1000 [get_ports hresetn]
+set_input_delay  {*}$hclk_outside -min 0    [get_ports hresetn]
 set_output_delay {*}$hclk_outside -max 1000 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0    $ahb_outputs
 
 # ============================================================================
 # Asynchronous resets
 # ============================================================================
-# core_rst_n and hresetn are asynchronous and enter through two-stage
-# synchronizers in both domains, so each is bounded to one core_clk period
-# and has no hold check.
-set reset_ports [get_ports {core_rst_n hresetn}]
+# core_rst_n is asynchronous and enters through two-stage synchronizers in
+# both domains, so it is bounded to one core_clk period and has no hold
+# check. hresetn is an AHB input (above).
+set reset_ports [get_ports core_rst_n]
 set_max_delay 938 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
