@@ -152,6 +152,25 @@ input also carries the hold delay that the minimum input budget of 0 ps asks
 for, and with 235 ps those inputs missed setup by 12.8 ps (run store7), while
 flat timing read at least 525 ps of setup slack on every request bus (run
 top3k).
+
+How the shares are charged. Each share is a port delay in the partition's
+own constraints: an output delay at the sending partition's ports and an
+input delay at the receiving partition's ports, counted from the ideal clock
+edge at the partition's registers (the port reference is the register
+nearest the mean clock arrival, so the network latency is inside the port
+delay), at the slow corner with the 5% derates. The setup uncertainty of
+30 ps is charged once, inside the receiving partition, on top of its input
+delay: the store's lane inputs must reach their registers within
+938 - 603 - 30 = 305 ps less the library setup time. On the verify request
+bus the two shares therefore add up to the period, and the bank's output
+delay at its request ports (603 ps) covers the bank's clock to port and the
+gap; the bank's own request outputs are driven from registers at the port,
+and the 4 um gap has no repeater. The skew between the two registers of a
+bus is not a share of its own: flat timing (section 5) reads the assembled
+path with the measured clock arrivals at both ends, setup at the slow corner
+and hold at the fast corner, and the clock levels check reads the offset of
+the two ends' mean arrivals against 30 ps at each corner. These statements
+answer the third review's findings F1, F4 and F6 (design review, section 3).
 The partition's share is written into its port constraints, and the top
 wire's share follows from them. The clock pins of the partitions are driven
 early by each partition's own insertion delay, so the skew between the two

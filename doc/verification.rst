@@ -21,8 +21,9 @@ control outputs in a four-state simulator and the agreement of the two models.
 ---------
 
 The bench consists of the files below. It is built by Verilator with
---binary --timing and needs no DPI, writes no file and does not reach into the
-design.
+--binary --timing and needs no DPI and writes no file. The sign-off bench does
+not reach into the design. The builds of make bench and of the scripts add the
+queue overflow assertions of section 1.4, which are bound into the RTL.
 
 ==========================  ==================================================================
 File                        Content
@@ -33,6 +34,7 @@ tb/ddf_tb_pkg.sv            Hash, random source, AHB transfer record and the ref
 tb/ddf_tb_source.sv         AXI4-Stream source for s_axis, holding each beat until it is taken
 tb/ddf_tb_ready.sv          Ready patterns for m_axis and the spill stream
 tb/ddf_tb_ahb.sv            AHB-Lite master with wait-state, ERROR and abort handling
+tb/ddf_tb_overflow.sv       Queue overflow assertions and their binds (section 1.4)
 tests/cases/mixed_scans.*   Committed case: stimulus and its expected results (bench data)
 ==========================  ==================================================================
 
@@ -105,6 +107,50 @@ beat and the end record of that scan have been accepted. A clear written with
 no scan open is applied at once, and the bench then polls CTRL.CLEAR until it
 reads 0 before it offers another beat, so that the order of the walk and the
 next beat is fixed.
+
+
+1.4 Queue Overflow Assertions
+-----------------------------
+
+Every instance of the five queues below carries a bound overflow check. The
+check counts the entries written into and taken from the queue at its own
+ports, from the first edge that samples the queue's reset, and calls the
+bench's fail function when a write would be lost, so the run ends with BENCH
+FAIL. Each check takes its depth from the queue's parameter, which holds the
+figure of the Distinct Filter Specification, section 4.1.
+
+======================  ===============================  ============  ===================================================
+Queue                   Bound into, per bank             Depth         Fails when
+======================  ===============================  ============  ===================================================
+Row FIFO                bank_row_fifo (u_row_fifo)       8             A row is pushed while 8 are held, even with a pop
+                                                                       on the same edge, because the FIFO then blocks
+                                                                       its push
+Skid queue              top_skid_queue                   8             The rows written on one edge, less the row sent,
+                        (u_crossbar.g_bank[b].u_queue)                 would take more than 8 entries. The row sent shows
+                                                                       on row_valid a cycle later, so the check reports
+                                                                       one edge late
+Receive FIFO            top_receive_fifo                 5             A record leaves the receive register while the 4
+                        (g_receive[b].u_receive)                       queue entries and the head register are full, even
+                                                                       with the head taken on the same edge
+Replay queue            bank_replay_queue (u_replay)     REPLAY_DEPTH  A held row is pushed while the queue is full and no
+                                                                       entry issues on that edge
+Result queue            bank_result_queue (u_results)    20            The records written on one edge, less the one
+                                                                       taken, would take more than 20 entries
+======================  ===============================  ============  ===================================================
+
+Verilator drops a bind whose target module does not exist without a warning.
+Every run therefore counts the bound checks at 1 ns and fails unless each
+kind is bound in all four banks.
+
+The file is listed in scripts/bench_common.sh, so make bench and the scripts
+that build the full bench (sustained, model-check and ahb-in-reset) arm the
+checks in every run. The sign-off bench in design.json does not list it. The
+design check of sign-off rejects any bind in the bench (bench/inside, places
+where the bench reaches inside the design), and its netlist runs use the same
+files and defines as its RTL run, so no define could keep the binds to the RTL
+there. Listed in design.json, the file failed that check in a scratch copy,
+also with its binds under a define given in the bench's defines (section
+4.5).
 
 
 2. Runs
@@ -259,14 +305,18 @@ clear and ahb runs with hresetn released from 3 ns before to 5 ns after
 core_rst_n, on the RTL before the input register was added.
 
 One check of +test=reset_hclk runs only with +ahb_in_reset, from
-scripts/ahb_in_reset.sh, and fails there. It drives a CTRL write from the
+scripts/ahb_in_reset.sh (make ahb-in-reset). It drives a CTRL write from the
 fourth hclk edge after hresetn is asserted, which AHB-Lite does not allow a
-master in reset. The register file samples it in the last reset cycles and
-holds ahb_hreadyout low during the reset, against the first statement of The
-Distinct Filter Interface, section 7.2. The register file sees hresetn only
-through its synchronizer and cannot tell that phase from one sampled on the
-first edges after hresetn rises, which section 7.3 requires it to take. The
-miss is listed in signoff/pending as ahb-transfer-in-reset.
+master in reset, and checks that the write is not accepted (The Distinct
+Filter Interface, section 7.2). It failed while the register file saw
+hresetn only through its synchronizer: the write, sampled in the last reset
+cycles, was held with ahb_hreadyout low and completed after the reset. The
+register file now samples the hresetn pin as data with the address phase,
+and a phase sampled while it is low is dropped. The script passed on that
+RTL (ahb-in-reset: PASS, its own build at 2 threads). The tests of each
+reset alone, in mid-traffic, and of an access in the first cycle after each
+reset ends are the bench runs test=reset_core, test=reset_hclk and
+test=reset_both, unchanged.
 
 An earlier build of the bench generated core_clk from an always block whose
 first delay could be read before the period was set, which can move the
@@ -418,6 +468,122 @@ without an outcome (Distinct Filter Interface, section 9), so the bench keeps th
 inverted in a scratch copy. Note that the sign-off command counts an extra
 bench for mutants and coverage but not at a release.
 
++test=directed of the store-level bench then gained same-set requests at
+every distance after an insert, in every lane and way of sets 5, 70 and 127,
+with all four lanes on one set number in the same cycles. A lookup 1 cycle
+after the insert must return the old key, and lookups 3 to 9 cycles after it
+the new key. Two inserts to one way in back-to-back cycles must leave the
+later key. One key inserted in back-to-back cycles must land in both ways,
+because the second request is read before the first is written. A read of
+another set of the lane on the edge of the write must return that set's key.
+Distance 2 is left out, because its read and the write meet on one address
+on one edge. The Distinct Filter Interface (section 9.2) excludes that case
+and gives no outcome for it, and the RTL's same_address_check assertion fails
+on it. The mutants check was run alone on the verify_store level before and
+after the change, with -j 2, in the sign-off run folders
+/var/cache/ddf/signoff_runs/store_mut_tb_before and
+/var/cache/ddf/signoff_runs/store_mut_tb. The run before was made on an
+export of commit 965b790. The results are given below.
+
+====================  ============  =================  =====================  ==========================
+Run                   Bench         Mutants, all draw  Mutants, control       Design's own bench alone
+====================  ============  =================  =====================  ==========================
+store_mut_tb_before   as committed  28 of 30 (93.3%)   20 of 20 (100%)        73.3% and 95.0%
+store_mut_tb          new cases     28 of 30 (93.3%)   20 of 20 (100%)        73.3% and 95.0%
+====================  ============  =================  =====================  ==========================
+
+Mutants 1 and 15 still survive, and no request that the interface allows can
+reveal them. Each inverts the write clock of one macro (lane 3 way 3 and lane
+2 way 0). Write enable, address and data come from the compare-stage
+registers, which change only on rising edges, so the write lands on the
+falling edge before its own edge with the same values. The macro then holds
+the same contents at every rising edge, and only a read on the edge of the
+write could return a different key, which is the excluded distance 2. On the
+mutated netlist of run store_mut_tb, a scratch copy of the bench with
+distance 2 added failed at once on both mutants (victim key and match of
+that lookup in lanes 3 and 2), and the committed bench passed. The same
+scratch copy failed same_address_check on the RTL. Only timing analysis can
+see these mutants.
+
+The release bar binds on the design's own bench alone (distinct_filter_tb at
+the verify_store level), which stays at 73.3%, because an extra bench does
+not count at a release. The store-level bench therefore cannot raise that
+figure. On the same mutated netlist verify_store_tb alone caught 48 of the 50
+mutants (28 of 30 and 20 of 20). Its three runs pass on the RTL with
+assertions (Verilator 5.046), from zeros and from two random starts.
+
+
+4.5 Overflow Assertions
+-----------------------
+
+The assertions were first built and run in a scratch copy of the committed
+RTL (965b790), with the changes below added to that copy. Without their
+plusargs all twelve runs passed. Each assertion was then seen to fire in one
+run of the same build, with the flow control of its queue turned off by a plusarg
+that only the scratch RTL reads. The changes and runs are listed below.
+
+=====================  ===========================================================  ===========================
+Plusarg                Change in the scratch RTL                                    Run
+=====================  ===========================================================  ===========================
++break_row_ready       row_ready of each bank held high outside a walk              +test=replay
++break_skid_space      Every skid queue reports room for four rows                  +test=replay
++break_receive_credit  res_ready of each receive FIFO held high                     +test=spill
++break_replay_full     A held row is pushed into a full replay queue without issue  +test=replay
++break_result_credit   Issue ignores the result-queue credit                        +test=spill
+=====================  ===========================================================  ===========================
+
+The copy was built and run with the commands below, from its root, and
+each run was given +period_ns=0.938.
+
+.. code-block:: text
+
+   source scripts/bench_common.sh
+   verilate distinct_filter_tb $SCRATCH/build rtl/ddf_pkg.sv $BENCH_FILES
+   $SCRATCH/build/distinct_filter_tb +test=replay +break_row_ready +period_ns=0.938
+
+Each run ended with BENCH FAIL after 20 to 22 errors, all from the assertion
+of the queue whose flow control was off, and no other assertion fired. The
+first message of each run is shown below.
+
+.. code-block:: text
+
+   row FIFO overflow at distinct_filter_tb.dut.u_bank3.u_row_fifo.u_overflow_check,
+     230.279 ns: 8 of 8 entries held, 1 written and 1 taken on this edge
+   skid queue overflow at distinct_filter_tb.dut.u_crossbar.g_bank[0].u_queue.u_overflow_check.u_check,
+     230.279 ns: 7 of 8 entries held, 2 written and 0 taken on the edge before
+   receive FIFO overflow at distinct_filter_tb.dut.g_receive[1].u_receive.u_overflow_check.u_check,
+     262.171 ns: 5 of 5 entries held, 1 written and 1 taken on this edge
+   replay queue overflow at distinct_filter_tb.dut.u_bank3.u_replay.u_overflow_check,
+     220.899 ns: 8 of 8 entries held, 1 written and 0 taken on this edge
+   result queue overflow at distinct_filter_tb.dut.u_bank2.u_results.u_overflow_check,
+     305.319 ns: 20 of 20 entries held, 1 written and 0 taken on this edge
+
+The same changes in a scratch copy of the RTL of 638b733 gave the same first
+messages at the same times.
+
+A build of the same copy whose checks also printed the highest occupancy of
+each queue showed every kind full in some run without a firing. The row FIFO
+held 8 of 8 rows in ten of the twelve runs (5 in +test=basic, 6 in
++test=workload), the skid queues 8 of 8 in every run, the receive FIFOs 5 of 5
+in nine runs, the replay queues 8 of 8 in seven and the result queues 20 of 20
+in five (spill, backpressure, reset_core, reset_hclk and random).
+
+A build of the same copy with the result queue's bind aimed at a module name
+that does not exist gave BENCH FAIL in +test=basic with the line "0 result
+queue overflow checks bound, 4 expected". With the file added to the bench
+files of design.json, signoff run --only design failed on bench/inside with
+its 6 binds, and so it did with the binds under a define given in the bench's
+defines. Without that define the check passed, but no bind was built.
+
+make bench was then run in the checkout as make bench BUILD=FOLDER JOBS=4,
+with a build folder of its own, on the RTL of 638b733 (s_axis port registers
+and the input hold queue changed since 965b790). It built in 46 s and all twelve runs printed BENCH PASS, with no assertion
+firing. The workload run printed FIGURE rows_per_cycle 3.280. The sustained
+check (scripts/sustained.sh) then passed with the assertions built, at 3.280
+rows per cycle at REPLAY_DEPTH 8 and 24, and all twelve runs of its build at
+depth 24 passed. The sign-off bench, its gate-level runs and the mutants
+were not run with the assertions, because they do not build them.
+
 
 5. Not Covered
 ==============
@@ -434,5 +600,7 @@ The following is not checked by the bench or the scripts.
   write, which the interface leaves open.
 * Scan shift, which has its own simulation. test_mode is driven only in the
   core reset checks of +test=reset_core.
+* Queue overflow in sign-off's bench, gate-level and mutant runs, which do
+  not build the assertions of section 1.4.
 * A random start state in RTL simulation. Verilator starts the bench from
   zeros, and the random starts are those of the gate-level runs of sign-off.

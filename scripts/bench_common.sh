@@ -15,7 +15,9 @@ rtl_files() {
   ls rtl/models/*.v
 }
 
-BENCH_FILES="tb/ddf_tb_pkg.sv tb/ddf_tb_source.sv tb/ddf_tb_ready.sv tb/ddf_tb_ahb.sv tb/distinct_filter_tb.sv"
+# The queue overflow checks are bound into the RTL, so they are built here
+# and not in the sign-off bench, whose design check rejects a bind.
+BENCH_FILES="tb/ddf_tb_pkg.sv tb/ddf_tb_source.sv tb/ddf_tb_ready.sv tb/ddf_tb_ahb.sv tb/distinct_filter_tb.sv tb/ddf_tb_overflow.sv"
 
 # verilate a top with the given RTL package into a folder
 verilate() {

@@ -10,12 +10,10 @@ synth = "build/verify_store/results/asap7/verify_store/base/1_2_yosys.v"
 odb   = "build/verify_store/results/asap7/verify_store/base/6_final.odb"
 gds   = "build/verify_store/results/asap7/verify_store/base/6_final.gds"
 
-# store-level bench, driving requests that no bank sends
-[[extra_bench]]
-top       = "verify_store_tb"
-files     = ["tb/verify_store_tb.sv"]
-plusargs  = ["+test=directed", "+test=random +seed=3", "+test=reset +seed=5"]
-timescale = "1ns/1ps"
+# The level's bench is the store-level bench (designs/verify_store.json),
+# which drives requests that no bank sends, among them reads and writes of
+# one set at every distance the specification gives an outcome for. The
+# top's bench exercises the store inside the top, at the top's sign-off.
 
 # ============================================================================
 # Modes

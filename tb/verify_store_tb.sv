@@ -677,6 +677,73 @@ module verify_store_tb;
   endtask
 
   // ==========================================================================
+  // Test: same-set requests at every distance after an insert
+  // ==========================================================================
+  // A request of the set two cycles after an insert would be read on the edge
+  // that writes it, which the interface excludes, so that distance is skipped.
+  // All four lanes send the same set numbers in the same cycles.
+  task automatic same_set_distances();
+    int                  sets [3];
+    int                  set;
+    int                  other_set;
+    int                  next_way;
+    logic [KEY_BITS-1:0] first;
+    logic [KEY_BITS-1:0] second;
+    sets = '{5, 70, 127};
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (sets[i]) begin
+        set       = sets[i];
+        other_set = set ^ 64;
+        for (int way = 0; way < WAYS; way++) begin
+          next_way = (way + 1) % WAYS;
+
+          // lookup 1 cycle after the insert reads the old key, 3 to 9 the new
+          for (int distance = 1; distance <= 9; distance++) begin
+            if (distance == 2) begin
+              continue;
+            end
+            first = random_key();
+            queue[lane].push_back(make_request(set, first, 4'hF, way, 1));
+            push_idle(lane, distance - 1);
+            queue[lane].push_back(make_request(set, first, 4'hF, way, 0));
+          end
+
+          // back-to-back inserts to one way, the later key is kept
+          first  = random_key();
+          second = random_key();
+          queue[lane].push_back(make_request(set, first, 4'hF, way, 1));
+          queue[lane].push_back(make_request(set, second, 4'hF, way, 1));
+          push_idle(lane, 2);
+          queue[lane].push_back(make_request(set, first, 4'hF, next_way, 0));
+          queue[lane].push_back(make_request(set, second, WAYS'(1) << way, way, 0));
+          queue[lane].push_back(make_request(set, second, 4'hF, way, 0));
+
+          // one key inserted twice back to back, so it lands in two ways
+          first = random_key();
+          queue[lane].push_back(make_request(set, first, 4'hF, way, 1));
+          queue[lane].push_back(make_request(set, first, 4'hF, next_way, 1));
+          push_idle(lane, 2);
+          queue[lane].push_back(make_request(set, first, 4'hF, way, 0));
+          queue[lane].push_back(make_request(set, first, WAYS'(1) << next_way, next_way, 1));
+          push_idle(lane, 2);
+          queue[lane].push_back(make_request(set, first, WAYS'(1) << way, next_way, 0));
+
+          // another set of the lane read on the edge of the write
+          first = random_key();
+          queue[lane].push_back(make_request(set, first, 4'hF, way, 1));
+          queue[lane].push_back(make_request(other_set, stored[lane][other_set][way], 4'hF, way, 0));
+          queue[lane].push_back(make_request(other_set, stored[lane][other_set][next_way], 4'hF, way, 1));
+          queue[lane].push_back(make_request(set, first, 4'hF, next_way, 0));
+          push_idle(lane, 1);
+          queue[lane].push_back(make_request(other_set, stored[lane][other_set][next_way], 4'hF, next_way, 0));
+        end
+      end
+    end
+    drain();
+  endtask
+
+  // ==========================================================================
   // Test: random traffic on every lane
   // ==========================================================================
   task automatic random_traffic(int cycles, int valid_share, int insert_share);
@@ -735,6 +802,7 @@ module verify_store_tb;
         compare_near_keys();
         compare_duplicates();
         insert_then_lookup();
+        same_set_distances();
       end
       "random": begin
         random_traffic(RANDOM_CYCLES, 85, 50);
