@@ -252,9 +252,41 @@ The request ports' Liberty view now asks for up to 100 ps more setup at
 the top, where the bank's request registers and the gap used about 165 ps
 of their 603 in top3k.
 
+2.10 The Store-Level Bench as the Store's Own (store11)
+-------------------------------------------------------
+
+The store's sign-off bench was the top's bench with the store as
+dut.u_verify, and the store-level bench an extra bench, which sign-off does
+not count at a release: mutants there read 73.3% (22 of 30), under the 85%
+bar. designs/verify_store.json now names the store-level bench, with new
+cases for reads and writes of one set at every distance the interface gives
+an outcome for. A run of design, bench, coverage and mutants alone
+(store_ownbench) read mutants 93.3% (28 of 30), control 100% (20 of 20),
+coverage 100% of lines and 94.1% of branches. The database is store10's,
+unchanged.
+
+.. code-block:: text
+
+   run store11 (whole, --record, -j 2, 15 minutes)
+   PASS  mutants      2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        6 of 6 items passed
+   PASS  gatesim      6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   SIGNOFF PASS verify_store: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+The survivors, mutants 1 and 15, invert a register file's write clock: the
+write then lands half a cycle early, on the falling edge, and the macro
+holds the same contents at every rising edge. Only a read on the write's
+own edge, a request to the same set exactly two cycles after an insert,
+could see it, and the interface excludes that case (its wrapper's assertion
+fails on it). A copy of the bench that sent that request caught both on the
+mutated netlist and tripped the assertion on the RTL, so it is not a legal
+test.
+
 3. What Stays Open
 ==================
 
-* verify_store mutants: 73.3% (22 of 30) by the store's own bench alone,
-  which binds at a release; 93.3% with the top's bench. The two survivors
-  that the run names invert a register file's write clock.
+* verify_store mutants 1 and 15 survive the store-level bench (93.3%,
+  section 2.10): no legal stimulus reaches them.

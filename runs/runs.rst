@@ -78,6 +78,7 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-26  verify_store      global rt (10)  +10.9     0        +5.9    0         n/a    1,593      partition_signoff.rst 2.9
 2026-12-26  verify_store      route (10)      +28.8     0        +5.5    n/a       0      1,593      partition_signoff.rst 2.9
 2026-12-26  verify_store      signoff store10 +25.0     0        +5.5    n/a       0      1,593      partition_signoff.rst 2.9 (PASS, record)
+2026-12-26  verify_store      signoff store11 +25.0     0        +5.5    n/a       0      1,593      partition_signoff.rst 2.10 (PASS, record)
 2026-12-26  distinct_filter   clock tree 3l   +23.3     0        +16.9   n/a       n/a    9,363      top_layout3.rst 11
 2026-12-26  distinct_filter   global rt (3l)  +8.1      0        -5.5    0         n/a    9,474      top_layout3.rst 11
 2026-12-26  distinct_filter   route (3l)      -12.5     -16.8    +0.9    n/a       0      9,474      top_layout3.rst 11

@@ -30,9 +30,6 @@ fingerprint_bank,setup_slack_ns,0.000314
 fingerprint_bank,synth_cells,25618
 fingerprint_bank,timed_endpoints,27386
 fingerprint_bank,wire_length_um,218339
-verify_store,bench_rows_per_cycle,3.28
-verify_store,bench_workload_end_ns,3677.4
-verify_store,bench_workload_start_ns,199.4
 verify_store,cell_area_um2,1592.66
 verify_store,core_area_um2,11013.7
 verify_store,die_area_um2,11515.2
@@ -40,7 +37,7 @@ verify_store,excepted_endpoints,0
 verify_store,exceptions,4
 verify_store,hold_slack_ns,0.005491
 verify_store,period_ns,0.938
-verify_store,power_mw,124.824
+verify_store,power_mw,125.675
 verify_store,setup_slack_ns,0.025024
 verify_store,synth_cells,6891
 verify_store,timed_endpoints,12134
