@@ -577,25 +577,22 @@ the snapshot only after the acknowledge has been synchronized back.
 
 
 7. Special Cases
-
-
-7. Special Cases
 ================
 
 7.1 End of Scan
 ---------------
 
-The tlast beat is a barrier. s_axis_tready is low in the cycle after the
-one that accepts it (the port's tlast and tvalid reach the ready register
-through two gates), and the scan control, which sees the beat a cycle later
-from the input register, keeps it low until it has seen its own stations and every bank idle for 8 consecutive
-cycles. The top's stations are the input register, the hold queue, both hash stages, the
-skid queues and row send registers, the receive registers and receive FIFOs,
-and both output and skid registers. Their idle flags and every bank's
-ctl_idle are registered in the top before use. The top then offers the end
-beat on m_axis and the end record on the spill stream in the same cycle. The
-scan is closed when both have been accepted, and s_axis_tready rises on the
-next edge unless a clear is pending.
+The tlast beat is a barrier. s_axis_tready is low in the cycle after the one
+that accepts it (the port's tlast and tvalid reach the ready register through
+two gates), and the scan control, which sees the beat a cycle later from the
+input register, keeps it low until it has seen its own stations and every bank
+idle for 8 consecutive cycles. The top's stations are the input register, the
+hold queue, both hash stages, the skid queues and row send registers, the
+receive registers and receive FIFOs, and both output and skid registers. Their
+idle flags and every bank's ctl_idle are registered in the top before use. The
+top then offers the end beat on m_axis and the end record on the spill stream
+in the same cycle. The scan is closed when both have been accepted, and
+s_axis_tready rises on the next edge unless a clear is pending.
 
 ctl_idle is registered in the bank from its registered state only, the row
 input register and the registered ctl_clear included. It is high in a cycle
