@@ -85,7 +85,14 @@ estimate_parasitics -placement
 # and the verify store's 30.6 ps later (244.8 against 214.2): the views'
 # arcs are single values, taken from an ideal edge at the pin, and most of
 # a partition's registers lie nearer its latest than its earliest.
-array set ::flat_extra {fingerprint_bank 41.6 verify_store 30.6}
+#
+# The store's figure was measured again on store10's views: the clock levels
+# check of attempt 3l (slow corner) put u_verify's registers at a mean of
+# 580.0 ps against the top's 546.7, 33.3 ps late, and about 34 ps after the
+# banks' at both corners (fast: 373.0 against 327.1 to 346.8), while the
+# banks stood within 17 ps of the top's mean. The store's extra is
+# 30.6 + 33.3 ps.
+array set ::flat_extra {fingerprint_bank 41.6 verify_store 63.9}
 
 proc insertion_delay {master} {
   foreach lib $::env(SLOW_LIB_FILES) {
@@ -133,6 +140,8 @@ proc register_mean {} {
 set feed_cell  BUFx12f_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_L
 set feed_step  50.0
+set ::feed_cell $feed_cell
+set ::feed_step $feed_step
 set feed_delay 0.6
 set tolerance  10.0
 
@@ -228,6 +237,54 @@ lassign [[$port_buffer findITerm Y] getAvgXY] found port_x port_y
 set port_tap [list $port_net [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y] \
   [get_property [get_pins [$port_buffer getName]/Y] arrival_max_rise]]
 
+# A feed from a tap to a partition pin: the pin joins the tap's net, and
+# repeaters are inserted from the tap end, each on the load side of the last.
+proc build_feed {name tap prefix} {
+  set feed_cell $::feed_cell
+  set feed_step $::feed_step
+  set block [ord::get_db_block]
+  lassign $tap tap_net tap_x tap_y
+  lassign $::feed_pin($name) pin_x pin_y
+  set iterm [[$block findInst $name] findITerm core_clk]
+  estimate_parasitics -placement
+  $iterm connect $tap_net
+  set index 0
+  foreach point [feed_points [feed_corners $tap_x $tap_y $pin_x $pin_y] $feed_step] {
+    estimate_parasitics -placement
+    insert_buffer -load_pins [list $name/core_clk] -buffer_cell $feed_cell -location $point \
+      -buffer_name clock_${prefix}_${name}_$index -net_name clock_${prefix}_${name}_$index
+    incr index
+  }
+  estimate_parasitics -placement
+  insert_buffer -load_pins [list $name/core_clk] -buffer_cell $feed_cell -location [list $pin_x $pin_y] \
+    -buffer_name clock_${prefix}_${name}_$index -net_name clock_${prefix}_${name}_$index
+  set ::feed_location($name) [list $pin_x $pin_y]
+  puts [format "clock: %s/core_clk at (%.1f, %.1f) fed from %s at (%.1f, %.1f), %d repeaters" \
+    $name $pin_x $pin_y [$tap_net getName] $tap_x $tap_y [expr {$index + 1}]]
+}
+
+# The repeaters of a partition's first feed and their nets go, which leaves
+# the partition's clock pin unconnected.
+proc remove_feed {name} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_feed_${name}_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  if {$removed == 0} {
+    error "clock: no feed repeaters of $name to remove"
+  }
+  estimate_parasitics -placement
+}
+
 foreach name $::partition_clock_pins {
   set inst [$block findInst $name]
   set ::insertion($name) [insertion_delay [[$inst getMaster] getName]]
@@ -249,23 +306,49 @@ foreach name $::partition_clock_pins {
       set best_arrival $reach
     }
   }
-  lassign $best tap_net tap_x tap_y
+  set ::feed_from_port($name) [expr {$best eq $port_tap}]
+  set ::feed_reach($name) $best_arrival
+  set ::feed_want($name) $want
+  set ::feed_pin($name) [list $pin_x $pin_y]
+  build_feed $name $best feed
+}
+detailed_placement
+estimate_parasitics -placement
 
-  estimate_parasitics -placement
-  $iterm connect $tap_net
-  set index 0
-  foreach point [feed_points [feed_corners $tap_x $tap_y $pin_x $pin_y] $feed_step] {
-    estimate_parasitics -placement
-    insert_buffer -load_pins [list $name/core_clk] -buffer_cell $feed_cell -location $point \
-      -buffer_name clock_feed_${name}_$index -net_name clock_feed_${name}_$index
-    incr index
+# ============================================================================
+# Second choice of taps
+# ============================================================================
+# The reach estimate leaves out the feed's own repeaters and the load that
+# the feed adds to its tap. On attempt 3m the pins arrived 33 to 74 ps later
+# than estimated, so every feed was late, and the root delay below, which
+# delays the tree and with it every feed taken from the tree, raised the
+# top's register mean from 603.1 to 661.6 ps and moved no offset. Each
+# partition that its feed makes late by more than the tolerance is fed
+# again from an earlier tap, its estimate corrected by the error that its
+# first feed showed. Root delay then serves only a partition fed from the
+# port buffer.
+foreach name $::partition_clock_pins {
+  set late [expr {[pin_arrival $name/core_clk] + $::insertion($name) - $target}]
+  if {$late <= $tolerance || $::feed_from_port($name)} {
+    continue
   }
-  estimate_parasitics -placement
-  insert_buffer -load_pins [list $name/core_clk] -buffer_cell $feed_cell -location [list $pin_x $pin_y] \
-    -buffer_name clock_feed_${name}_$index -net_name clock_feed_${name}_$index
-  set ::feed_location($name) [list $pin_x $pin_y]
-  puts [format "clock: %s/core_clk at (%.1f, %.1f) fed from %s at (%.1f, %.1f), %d repeaters" \
-    $name $pin_x $pin_y [$tap_net getName] $tap_x $tap_y [expr {$index + 1}]]
+  set error [expr {[pin_arrival $name/core_clk] - $::feed_reach($name)}]
+  lassign $::feed_pin($name) pin_x pin_y
+  set best $port_tap
+  set best_arrival -1e30
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    set reach [expr {$arrival + $error + $feed_delay * [path_length [feed_corners $x $y $pin_x $pin_y]]}]
+    if {$reach <= $::feed_want($name) && $reach > $best_arrival} {
+      set best $tap
+      set best_arrival $reach
+    }
+  }
+  puts [format "clock: %s late by %.1f ps on its first feed (%.1f ps over the estimate), fed again" \
+    $name $late $error]
+  remove_feed $name
+  set ::feed_from_port($name) [expr {$best eq $port_tap}]
+  build_feed $name $best refeed
 }
 detailed_placement
 estimate_parasitics -placement
@@ -277,7 +360,9 @@ estimate_parasitics -placement
 # at its root, below the port buffer's feeds.
 set lateness 0.0
 foreach name $::partition_clock_pins {
-  set lateness [expr {max($lateness, [pin_arrival $name/core_clk] + $::insertion($name) - $target)}]
+  if {$::feed_from_port($name)} {
+    set lateness [expr {max($lateness, [pin_arrival $name/core_clk] + $::insertion($name) - $target)}]
+  }
 }
 set index 0
 while {$lateness > $tolerance && $index < 20} {
@@ -640,9 +725,22 @@ estimate_parasitics -placement
 # at the slow corner, and flat timing read -36.5 ps of setup on the row bus
 # into u_bank3, whose first cells took the slow edge (run top3k). Every
 # signal wire is split by repeaters to at most bus_wire_limit um.
+#
+# The repeaters were sized on the platform's estimate, 0.173 fF/um, and
+# attempt 3l still left two pins over the slew limit at the slow corner in
+# sign-off (_55436_/B at 0.393 ns behind the repeater wire20789, and
+# u_crossbar.g_bank[0].u_queue.row_key[8] at 0.324 ns). This repair sizes
+# and spaces them on the extracted figure for a wire between bus
+# neighbours, 0.29 fF/um, with the flow's 20% margin, and the platform's
+# estimate is restored after it for the timing repairs.
 set bus_wire_limit 150
+set bus_wire_capacitance 0.29
+set_wire_rc -signal -resistance 3.23151E-02 -capacitance $bus_wire_capacitance
+estimate_parasitics -placement
 repair_design -verbose -max_wire_length $bus_wire_limit \
   -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 
 # The top's registers arrive over some 140 ps at the slow corner, gated
 # branches and the far blocks latest, and hold repair needs close to 10,000

@@ -52,10 +52,6 @@ set eco_repair 0
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-
 proc read_parasitics {} {
   source flow/lib/cut_resistance.tcl
   define_process_corner -ext_model_index 0 X
@@ -67,7 +63,17 @@ proc read_parasitics {} {
   }
   puts "eco: parasitics extracted from the layout"
 }
+
+# The constraints are read after the parasitics, and the parasitics again
+# after them, as sign-off reads them (the port reference register is
+# picked as the constraints are read).
 read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
 
 proc slack_summary {} {
   set text {}

@@ -34,11 +34,6 @@ foreach iterm [$clock_net getITerms] {
     set ::clock_tree_built 0
   }
 }
-read_sdc $sdc
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
-
 switch $parasitics {
   placement {
     estimate_parasitics -placement
@@ -57,6 +52,27 @@ switch $parasitics {
     # extracted, a store path read 35 ps of slack that sign-off put at -216.
     set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] stage_report_[pid].spef]
     write_spef $spef
+    read_spef $spef
+  }
+}
+
+# The constraints are read after the parasitics, and the parasitics again
+# after them, as sign-off reads them: the port budgets count from the
+# register nearest the mean clock arrival, picked as the constraints are
+# read, and the top's stage report read -1.6 ps where sign-off read
+# -23.6 ps on one input path with the constraints read first (attempt 3l).
+read_sdc $sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+switch $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_route {
+    estimate_parasitics -global_routing
+  }
+  extracted {
     read_spef $spef
     file delete $spef
   }
