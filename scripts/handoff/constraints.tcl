@@ -60,14 +60,13 @@ puts $target [subst {# $rule
 # and the kit's $corner_tag($corner) Liberty.
 #
 # The project's constraints give each port delay from the clock arrival at
-# a register of this level. Here each delay is given from the ideal clock
-# edge, with the clock's mean arrival at the level's own register clock pins
-# (midway between early and late, propagated clocks, partitions' pins left
-# out) added to every input delay and subtracted from every output delay.
-# In the project's constraints the reference register enters with its late
-# arrival in maximum delays and its early arrival in minimum delays, so with
-# the mean input paths time looser and output paths tighter, by about half
-# the spread between early and late arrival.
+# a register of this level (the register nearest the mean arrival). Here
+# each delay is given from the ideal clock edge: that register's late
+# arrival is added to every maximum input delay and subtracted from every
+# maximum output delay, and its early arrival likewise in minimum delays,
+# as the timer reads a reference pin (propagated clocks, this corner's
+# Liberty and parasitics). The mean arrival at the level's own registers
+# is listed for reference.
 # Times in ps, loads in fF.
 #}]
 puts $target [format "#   %-10s %s" clock "mean arrival (ps)"]
@@ -75,18 +74,42 @@ dict for {name mean} $means {
   puts $target [format "#   %-10s %.4f" $name $mean]
 }
 
+# Each delay with a reference pin is written from the ideal edge with that
+# pin's own arrival: its late arrival in maximum delays and its early
+# arrival in minimum delays, as the timer takes a reference pin.
+proc reference_arrival {pin bound} {
+  set pins [get_pins $pin]
+  if {[llength $pins] != 1} {
+    error "constraints: reference pin $pin not found"
+  }
+  return [get_property $pins [expr {$bound eq "min" ? "arrival_min_rise" : "arrival_max_rise"}]]
+}
+
 set moved 0
 while {[gets $source line] >= 0} {
-  if {[regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$} $line -> kind delay middle ports]} {
+  if {[regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $line -> kind delay middle pin ports]} {
     if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $middle -> clock] || ![dict exists $means $clock]} {
       error "constraints: no measured clock in: $line"
     }
-    if {$kind eq "input"} {
-      set delay [expr {$delay + [dict get $means $clock]}]
-    } else {
-      set delay [expr {$delay - [dict get $means $clock]}]
+    set bounds {}
+    if {[regexp {(^| )-min( |$)} $middle]} {
+      lappend bounds min
     }
-    set line [format "set_%s_delay %.4f %s %s" $kind $delay $middle $ports]
+    if {[regexp {(^| )-max( |$)} $middle]} {
+      lappend bounds max
+    }
+    if {[llength $bounds] == 0} {
+      set bounds {min max}
+      set middle "$middle -add_delay"
+    }
+    set lines {}
+    foreach bound $bounds {
+      set arrival [reference_arrival $pin $bound]
+      set value [expr {$kind eq "input" ? $delay + $arrival : $delay - $arrival}]
+      set extra [expr {[llength $bounds] == 2 && ![regexp -- {-(min|max)} $middle] ? " -$bound" : ""}]
+      lappend lines [format "set_%s_delay %.4f %s%s %s" $kind $value $middle $extra $ports]
+    }
+    set line [join $lines "\n"]
     incr moved
   }
   if {[string first "-reference_pin" $line] >= 0} {
