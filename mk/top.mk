@@ -36,7 +36,8 @@ top_place_inputs     = flow/$(TOP)/place.tcl flow/scripts/top_scan_stitch.tcl \
                        flow/scripts/top_image.py
 top_cts_inputs       = flow/$(TOP)/clock.tcl flow/$(TOP)/long_leaves.tcl flow/$(TOP)/late_leaves.tcl \
                        flow/$(TOP)/layout.mk
-top_grt_inputs       = flow/$(TOP)/layout.mk flow/$(TOP)/route.mk flow/$(TOP)/grt_repair.tcl
+top_grt_inputs       = flow/$(TOP)/layout.mk flow/$(TOP)/route.mk flow/$(TOP)/grt_repair.tcl \
+                       flow/$(TOP)/fastroute.tcl
 top_route_inputs     = flow/$(TOP)/layout.mk flow/$(TOP)/route.mk flow/$(TOP)/drt_repair.tcl \
                        flow/lib/cut_resistance.tcl
 top_eco_inputs       = flow/$(TOP)/eco.tcl flow/lib/cut_resistance.tcl

@@ -743,3 +743,80 @@ The tree stage's figure for 3m is the first that reads the input path as
 sign-off does. Detailed routing, with the repair in its session, had not
 been started when this record was written: it takes about 90 minutes at
 12 threads, and the global route database is kept for it.
+
+
+12. RTL After Freeze and Feeds Chosen Again (Attempt 3n)
+========================================================
+
+Attempt 3n runs from synthesis on RTL 638b733 and the views of the signed
+off partitions: bank6 (build/fingerprint_bank/views, written from the
+bank's final database of commit 1e3b30f's flow, signed off again as bank7
+on this RTL) and store10 (build/verify_store/views, commit c316ac9's flow,
+signed off again as store11 with its own bench). Attempt 3m was not routed
+to the end for sign-off; its detailed route on the older RTL ran beside
+3n as a trial of drt_repair.tcl.
+
+RTL changes, each from a sign-off miss of top3l:
+
+* Every s_axis input bit lands in a port register with no logic ahead of
+  it (u_input.in_keep, in_tvalid and a copy of s_axis_tready); the lane
+  flags are taken behind it. top3l's worst input path, s_axis_tkeep[18] to
+  u_input.in_partial[2], carried 420 ps of input delay, eight buffers
+  (about 200 ps, six of them hold delay for the 0 ps minimum input delay)
+  and an AND4, AND5, inverter and OA21 of lane qualification (about 130 ps)
+  against a window of 424 ps between the reference register's late launch
+  (549.7 ps) and the flag register's early capture (501.4 ps behind the
+  input clock gate).
+* The hold queue keeps a read pointer for each lane (top_hold_queue.sv).
+  top3l's u_input.u_hold.read_pointer[0] drove about 400 select inputs
+  through nine levels of fanout-10 buffers (0.665 to 1.059 ns) before hash
+  lane 3's sums.
+* The register file samples the hresetn pin with the address phase
+  (scripts/ahb_in_reset.sh now passes).
+
+Synthesis keeps the four pointer copies (u_input.u_hold.g_read[0..3]);
+40,989 cells. Placement read setup -310.7 ps (ideal clocks) on the AHB
+counters' 24-bit low halves (u_register_block.u_counters.count_low[168] to
+[190], an OR5 carry chain at 200 ps slews before repair); 3m read -141.2 ps
+on the same counters.
+
+Tree stage. The top's own tree arrived at a register mean of 662.9 ps
+before the feeds (3m: 603.1). Its depth is the tree builder's: it hangs the
+80 clock gates on a tree of their own (80 sinks) and the 1,251 free
+register leaves on another, and delays the register tree's root with
+buffers to balance the two, so the register mean follows the gates' trees.
+A trunk of wide buffers on the upper layers was not tried.
+
+The first feed of each partition arrived 23.6 to 40.5 ps later than its
+estimate, which leaves out the feed's repeaters and the load it adds to its
+tap. In 3m that made every partition late, and the root delay then added
+(2 buffers) moved the tree and every feed from it together: the register
+mean rose from 603.1 to 661.6 ps and no offset moved. clock.tcl now feeds a
+late partition again from an earlier tap with the measured error, and root
+delay serves only a partition fed from the port buffer:
+
+.. code-block:: text
+
+   clock: u_bank0 late by 22.7 ps on its first feed (37.5 ps over the estimate), fed again
+   clock: u_bank1 late by 26.4 ps on its first feed (40.5 ps over the estimate), fed again
+   clock: u_bank2 late by 19.9 ps on its first feed (23.6 ps over the estimate), fed again
+   clock: u_verify late by 29.2 ps on its first feed (33.1 ps over the estimate), fed again
+   clock: 0 root delay buffers, top register mean 662.9 ps
+   clock: top register mean arrival 681.9 ps
+   clock: partition  insertion  pin arrival  register arrival  offset
+   clock: u_bank0       266.5        393.5             660.1   -21.8
+   clock: u_bank1       266.5        414.3             680.9    -1.0
+   clock: u_bank2       266.5        394.5             661.1   -20.8
+   clock: u_bank3       266.5        415.5             682.1     0.2
+   clock: u_verify      280.1        379.6             659.8   -22.1
+
+The store's insertion is its view's middle plus 63.9 ps (30.6 ps from top2
+plus the 33.3 ps by which 3l's clock levels check put u_verify's registers
+after the top's mean at the slow corner, 580.0 against 546.7 ps). The
+offsets of -21 ps come from the early port leaves delayed after the feeds
+(late_leaves.tcl), which raised the top's mean by 19.0 ps. The long-wire
+repair now sizes on 0.29 fF/um (RSZ: 299 long wires, 1,476 buffers with the
+slew and capacitance repair). Tree stage report: setup -6.9 ps at the slow
+corner on one endpoint (u_register_block.u_counters.carry[3], whose start
+register's output carries six hold buffers for the snapshot copy), hold
++21.2 ps slow and +14.9 ps fast; 2,606 input hold buffers; stage 2,632 s.

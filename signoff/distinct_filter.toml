@@ -73,6 +73,19 @@ names  = ["spill_data[123]", "spill_data[124]", "spill_data[125]", "spill_data[1
 reason = "a spill record is 123 bits wide and the spill stream word 128, so its top five bits are driven low"
 
 # ============================================================================
+# hresetn as an AHB input
+# ============================================================================
+# AHB-Lite releases HRESETn on an HCLK edge, and the address-phase capture
+# samples the pin as data (interface, section 7.2), so it is timed under
+# the AHB inputs' budget.
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 1.0]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 10
+
+# ============================================================================
 # Crossings
 # ============================================================================
 [[crossing]]

@@ -19,6 +19,10 @@
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/grt_repair.tcl
 #
+# Layer capacity for global routing (fastroute.tcl: 15% of the tracks kept
+# back, where the platform keeps 25%).
+export PRE_GLOBAL_ROUTE_TCL    = $(LEVEL_DIR)/fastroute.tcl
+#
 # Detailed routing stops after iterations 0 to 9. On the second layout's
 # global route the stock 64 iterations kept 267 markers after iteration 5,
 # all in one spot of the east block, and from then on each iteration took
