@@ -38,6 +38,23 @@ figure that rests on it carries a 10% derate and is an estimate. It is
 instantiated through the wrapper regfile_128x64, with its own behavioural
 model for simulation.
 
+The synthesized counts of the frozen design (each level's sign-off
+synthesis, cells as the flow maps them, buffers and ties included) stand
+against the plan as below. Nothing was added or taken out to meet a count.
+
+================  ==============  ====================  ==================================================
+Level             Planned cells   Synthesized cells     Reason for the difference
+================  ==============  ====================  ==================================================
+distinct_filter   14,000 own      40,989 own (638b733)  the skid queues (3,744 flops), receive FIFOs and
+                                                        hold queue are held in flops, and every flop is a
+                                                        scan flop; the top's planned size was set at RTL
+                                                        freeze to the synthesized count (41,000)
+fingerprint_bank  20,000 each     25,618 (bank6)        REPLAY_DEPTH 8, the accepted depth nearest the
+                                                        plan; the replay and result queues are flops
+verify_store      18,000          6,891 (store10)       the verify store is mostly its sixteen macros:
+                                                        its logic is the four lanes' compare and select
+================  ==============  ====================  ==================================================
+
 The size parameter is REPLAY_DEPTH, the replay queue depth per bank, set in
 the package ddf_pkg. Any depth from 8 to 24 is accepted. It is 8, the accepted
 depth nearest 20,000 cells per bank at the first synthesis (section 4.3).

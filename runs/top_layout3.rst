@@ -820,3 +820,44 @@ slew and capacitance repair). Tree stage report: setup -6.9 ps at the slow
 corner on one endpoint (u_register_block.u_counters.carry[3], whose start
 register's output carries six hold buffers for the snapshot copy), hold
 +21.2 ps slow and +14.9 ps fast; 2,606 input hold buffers; stage 2,632 s.
+
+Global route. The first try stopped on GRT-0116 after the power recovery's
+incremental route: the route had ended with 112 tracks of overflow (M2 31,
+M4 42, M6 24) in a few cells at the west edge's corners (x 6 to 9 um,
+y 4 to 12 and 181 to 186 um), beside the s_axis ports' hold chains (2,606
+input hold buffers; 3m: 2,231), at most 3 tracks over in a cell:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     srcs: ... net:s_axis_tdata[73] net:s_axis_tkeep[26] net:input_hold_net_2602882 ...
+     comment: capacity:24 usage:25 overflow:1
+     bbox = (7.4100, 7.9800) - (7.9800, 8.5500)
+
+With 15% of the tracks kept back in place of the platform's 25%
+(fastroute.tcl, before global routing) the route ended with no overflow
+(32.5% of the tracks used, M2 47.2%). grt_repair.tcl's own summaries:
+
+.. code-block:: text
+
+   grt: before repair, slow setup -23.5 ps, hold 10.8 ps; fast setup 196.8 ps, hold -8.9 ps; 1 slew misses
+   grt: hold round 1, worst hold slack 19.6 to 19.6 ps
+   grt: after timing repair, slow setup -81.2 ps, hold 22.4 ps; fast setup 180.6 ps, hold 12.8 ps; 1 slew misses
+
+The last line is read on the incremental route of the repaired nets. The
+stage report, which routes the database again at the platform's 25%,
+overflowed and read -578.2 ps on a row bus bit into u_bank0 behind a
+1,208 ps slew (a detour); the same report with 15% (run by hand on the
+stage's database, both corners) read:
+
+.. code-block:: text
+
+   summary slow: setup 16.2 ps, tns 0.0 ps, hold 6.8 ps, hold tns 0.0 ps
+   summary fast: setup 220.1 ps, tns 0.0 ps, hold -10.2 ps, hold tns -43.9 ps
+   top core_clk flops 11910, arrival min 624.8 mean 704.2 max 770.0 ps (slow)
+   top core_clk flops 11910, arrival min 415.8 mean 467.3 max 505.1 ps (fast)
+
+flow/scripts/top_stage_report.tcl still routes at 25%; it is a placement
+stage input, and was left unchanged so that the routed stages were not
+started again. Detailed routing was started on this database at 10
+threads, with the repair inside its session.
