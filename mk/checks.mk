@@ -14,7 +14,7 @@ flat_netlists = export FLOW_HOME=$(FLOW_HOME) \
   BANK_NETLIST=$$(scripts/level_netlist.sh fingerprint_bank) \
   STORE_NETLIST=$$(scripts/level_netlist.sh verify_store)
 
-.PHONY: checks check-floorplan check-scan check-flat-timing check-clock-levels check-slvt check-m7 check-ir
+.PHONY: checks check-floorplan check-scan check-flat-timing check-clock-levels check-slvt check-m7 check-ir bus-layers
 
 # ============================================================================
 # Floorplan, pins, macros, chains and layers
@@ -63,6 +63,16 @@ check-m7:
 
 check-ir:
 	@$(call check_run,scripts/ir_sum.py,ir_sum)
+
+# ============================================================================
+# Layers of each inter-partition bus (bus plan, section 5)
+# ============================================================================
+# A report for the bus plan, from the top's routed database and its global
+# route guides; not one of the target checks.
+bus-layers:
+	@$(call check_run,DATABASE=$(call results,distinct_filter)/6_final.odb \
+	  GUIDES=$(call results,distinct_filter)/route.guide \
+	  openroad -no_splash -exit -threads 1 scripts/bus_layers.tcl,bus_layers)
 
 # ============================================================================
 # All of them
