@@ -69,7 +69,7 @@ Every figure that rests on the SRAM macro comes from its typical view with a
 The hand-off has been built from the partitions' final layouts (runs bank6
 and store10) and the top's third layout as attempt 3l routed it, which is
 not the top's final layout. The views are to be built again from the top's
-final layout (run top3m).
+final layout (run top3n).
 
 
 2. Outline and Pins
@@ -119,7 +119,7 @@ of the block, signal or power. The top's LEF view shows these bundles as free
 of obstruction, and the chip may route through them. make check-m7 counts
 the kept tracks and checks that no M7 shape of the block lies in them
 (build/checks/m7_reservation.log). Attempt 3l keeps 1,984 of 5,880 tracks
-(33.74%), and the final layout's count is a figure from run top3m. M8 and M9
+(33.74%), and the final layout's count is a figure from run top3n. M8 and M9
 carry power.
 
 
@@ -149,11 +149,11 @@ levels (build/checks/ir_sum.log).
 =================================  ==========================  =========
 Figure                             Value                       Run
 =================================  ==========================  =========
-Total power, workload              figure from run top3m       top3m
-Worst IR drop, top                 figure from run top3m       top3m
+Total power, workload              figure from run top3n       top3n
+Worst IR drop, top                 figure from run top3n       top3n
 Worst IR drop, fingerprint bank    0.504%                      bank6
 Worst IR drop, verify store        0.611%                      store10
-IR drop, top and partition added   figure from run top3m       top3m
+IR drop, top and partition added   figure from run top3n       top3n
 =================================  ==========================  =========
 
 
@@ -174,14 +174,16 @@ the skew of the port registers of each clock is in its clocks check.
 ==========  ==================================  ==========================
 Clock       Latency from pin to registers       Skew
 ==========  ==================================  ==========================
-core_clk    figure from run top3m               figure from run top3m
-hclk        figure from run top3m               figure from run top3m
+core_clk    figure from run top3n               figure from run top3n
+hclk        figure from run top3n               figure from run top3n
 ==========  ==================================  ==========================
 
 The external delays of section 2.2 are taken from the clock's mean arrival at
-the block's own registers. The SDC views give them from the clock edge at the
-block's clock pin, with that arrival added to each input delay and subtracted
-from each output delay. The port registers that launch and capture them are
+the block's own registers (the register nearest the mean arrival). The SDC
+views give them from the clock edge at the block's clock pin: that
+register's late arrival is added to each maximum input delay and subtracted
+from each maximum output delay, and its early arrival likewise in the
+minimum delays, at each corner. The port registers that launch and capture them are
 placed next to their edges.
 
 
@@ -206,8 +208,8 @@ Level              Chains  Scan flops           Longest chain (flops)  Run
 =================  ======  ===================  =====================  =========
 fingerprint_bank   10      6,670                667                    bank6
 verify_store       3       2,248                750                    store10
-distinct_filter    56      figure from run      figure from run        top3m
-                           top3m                top3m
+distinct_filter    56      figure from run      figure from run        top3n
+                           top3n                top3n
 =================  ======  ===================  =====================  =========
 
 
