@@ -288,8 +288,9 @@ test.
 fingerprint_bank was signed off again on the same database after the top's
 RTL changed (commit 638b733; the bank's bench is the top's bench with the
 bank as dut.u_bank0 to u_bank3): run bank7, whole, --record, SIGNOFF PASS,
-27 checks, the same figures as bank6 (setup +0.3 ps, hold +6.1 ps). The
-store's release run (--release, store_release) passed with 28 checks.
+27 checks, the same figures as bank6 (setup +0.3 ps, hold +6.1 ps). Both
+partitions' release runs (--release, on the same databases) passed with 28
+checks: store_release and bank_release.
 
 3. What Stays Open
 ==================

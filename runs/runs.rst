@@ -88,6 +88,7 @@ Date        Level             Stage reached   WNS       TNS      Hold    Overflo
 2026-12-26  distinct_filter   global rt (3m)  +16.4     0        -1.5    0         n/a    9,734      top_layout3.rst 11
 2026-12-26  fingerprint_bank  signoff bank7   +0.3      0        +6.1    n/a       0      4,729      partition_signoff.rst 2.10 (PASS, record, RTL 638b733)
 2026-12-26  verify_store      release store   +25.0     0        +5.5    n/a       0      1,593      partition_signoff.rst 2.10 (--release, PASS)
+2026-12-26  fingerprint_bank  release bank    +0.3      0        +6.1    n/a       0      4,729      partition_signoff.rst 2.10 (--release, PASS)
 2026-12-26  distinct_filter   place (3n)      -310.7    -13494   +10.5   0         n/a    n/r        top_layout3.rst 12 (ideal clocks)
 2026-12-26  distinct_filter   clock tree 3n   -6.9      -6.9     +14.9   n/a       n/a    n/r        top_layout3.rst 12
 2026-12-26  distinct_filter   global rt (3n)  n/a       n/a      n/a     112       n/a    n/r        top_layout3.rst 12 (GRT-0116)
