@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# sustained.sh : workload throughput at the outer replay depths
+# sustained.sh : workload throughput at the outer and the chosen replay depths
 # ============================================================================
 
 set -u
@@ -12,8 +12,15 @@ if [ "${1:-}" = "--bar" ]; then
   BAR=$2
 fi
 
+# the ends of the accepted range and the depth chosen in the package
+CHOSEN=$(sed -nE 's/.*localparam int +REPLAY_DEPTH += ([0-9]+);.*/\1/p' rtl/ddf_pkg.sv)
+if [ -z "$CHOSEN" ]; then
+  echo "sustained: REPLAY_DEPTH not found in rtl/ddf_pkg.sv"
+  exit 1
+fi
+
 STATUS=0
-for DEPTH in 8 24; do
+for DEPTH in $(printf '%s\n' 8 24 "$CHOSEN" | sort -nu); do
   FOLDER=$BUILD_DIR/sustained/depth$DEPTH
   mkdir -p "$FOLDER"
 
@@ -37,7 +44,9 @@ for DEPTH in 8 24; do
     continue
   fi
   if ! grep -q '^BENCH PASS' "$FOLDER/run.log"; then
-    echo "sustained: note, the workload run at depth $DEPTH did not pass its checks"
+    echo "sustained: REPLAY_DEPTH $DEPTH rows_per_cycle $FIGURE FAIL, the workload run did not pass its checks, see $FOLDER/run.log"
+    STATUS=1
+    continue
   fi
   if awk -v figure="$FIGURE" -v bar="$BAR" 'BEGIN { exit !(figure >= bar) }'; then
     echo "sustained: REPLAY_DEPTH $DEPTH rows_per_cycle $FIGURE (bar $BAR) PASS"
