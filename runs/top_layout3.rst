@@ -861,3 +861,27 @@ flow/scripts/top_stage_report.tcl still routes at 25%; it is a placement
 stage input, and was left unchanged so that the routed stages were not
 started again. Detailed routing was started on this database at 10
 threads, with the repair inside its session.
+
+The in-session repair on the top, attempt 3m. Attempt 3m's detailed route
+(RTL before 638b733, the global route of section 11) ran beside 3n at 10
+threads, later at the lowest priority, as a trial of drt_repair.tcl on the
+top. Its first route ended with no marker after iteration 7 (29,444, 6,722,
+6,295, 564, 123, 4, 4, 0). The repair read the extraction as sign-off does
+and acted:
+
+.. code-block:: text
+
+   drt repair: before, slow setup -15.8 ps, hold 22.8 ps; fast setup 222.3 ps, hold -5.6 ps; 8 slew misses
+   [INFO RSZ-0038] Inserted 16 buffers in 14 nets.
+   [INFO RSZ-0051] Resized 21 instances: 21 up, 0 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 39 hold buffers.
+   drt repair: 55 new cells, 68752 cells locked
+
+The second detailed route started from the routed wires with 3,385
+markers after its first pass. The trial then ended: the kernel's memory
+limit stopped that process (28.8 GB at its peak, with 3n's route beside
+it; its memory priority had been set so that it, not 3n, would go first).
+It showed that the repair runs on the top, within minutes, and that its
+second route starts far below the first's 29,444 markers; the setup it
+reached was not read.
