@@ -187,23 +187,97 @@ round trip.
 5. Flat Timing
 ==============
 
-The worst setup slack of every bus is taken from flat timing with extracted
-parasitics across both levels, for each placed bank instance. The table
-below holds the results.
+The worst setup and hold slack of every bus is taken from flat timing with
+extracted parasitics across both levels, for each placed bank instance
+(make check-flat-timing: the final netlists of all three levels, setup at
+the slow corner and hold at the fast corner, functional mode). The share is
+the bank's own part of the cycle (its cells and wires from its clock pin to
+its last pin for a bus that leaves it, from its first pin to the register
+for one that enters it) against its 235 ps; the verify request's bank and
+gap share is 603 ps (section 4). The figures below are of attempt 3l's
+final layout (run top3l, with the bank6 and store10 netlists and
+parasitics; logs build/checks/top3l), all in ps. Every bus met setup and
+hold within its share there. The final layout's figures (attempt 3n) are
+not yet taken.
 
-===================  ===========  ===========  ===========  ===========
-Bus                  u_bank0      u_bank1      u_bank2      u_bank3
-===================  ===========  ===========  ===========  ===========
-Row bus              not yet run  not yet run  not yet run  not yet run
-Row ready            not yet run  not yet run  not yet run  not yet run
-Result bus           not yet run  not yet run  not yet run  not yet run
-Result ready         not yet run  not yet run  not yet run  not yet run
-Verify request       not yet run  not yet run  not yet run  not yet run
-Verify response      not yet run  not yet run  not yet run  not yet run
-Reset                not yet run  not yet run  not yet run  not yet run
-Control and events   not yet run  not yet run  not yet run  not yet run
-===================  ===========  ===========  ===========  ===========
+==================  =========  =====================  =====================  =====================  =====================
+Bus                 Figure     u_bank0                u_bank1                u_bank2                u_bank3
+==================  =========  =====================  =====================  =====================  =====================
+Row bus             setup      377.0                  170.9                  494.9                  210.2
+Row bus             hold       84.3                   174.9                  59.6                   193.7
+Row bus             share      39.2 of 235            155.9 of 235           37.0 of 235            179.7 of 235
+Row ready           setup      587.0                  374.9                  622.1                  454.0
+Row ready           hold       48.4                   180.8                  34.9                   137.4
+Row ready           share      156.7 of 235           130.4 of 235           127.8 of 235           123.1 of 235
+Result bus          setup      416.1                  528.7                  389.0                  488.6
+Result bus          hold       65.7                   10.1                   66.3                   32.7
+Result bus          share      176.6 of 235           156.7 of 235           120.5 of 235           108.9 of 235
+Result ready        setup      404.9                  456.8                  367.7                  429.5
+Result ready        hold       199.5                  171.0                  225.8                  186.1
+Result ready        share      122.7 of 235           117.4 of 235           127.9 of 235           115.0 of 235
+Verify request      setup      554.8                  537.5                  509.3                  532.9
+Verify request      hold       39.0                   34.4                   13.3                   7.8
+Verify request      share      154.9 of 235           156.4 of 235           154.7 of 235           155.8 of 235
+Verify response     setup      545.4                  541.7                  549.0                  521.8
+Verify response     hold       83.0                   75.0                   75.9                   85.1
+Verify response     share      118.7 of 235           107.7 of 235           118.5 of 235           108.5 of 235
+Reset               setup      574.4                  319.4                  462.4                  327.4
+Reset               hold       64.8                   220.6                  152.4                  262.4
+Reset               share      154.6 of 235           181.7 of 235           172.8 of 235           174.7 of 235
+Control (clear)     setup      426.8                  267.3                  480.2                  357.9
+Control (clear)     hold       172.8                  276.8                  184.8                  254.3
+Control (clear)     share      123.4 of 235           139.8 of 235           123.8 of 235           126.6 of 235
+Events and idle     setup      575.5                  350.5                  460.9                  282.5
+Events and idle     hold       54.6                   159.4                  69.4                   191.0
+Events and idle     share      176.6 of 235           154.7 of 235           151.2 of 235           157.3 of 235
+==================  =========  =====================  =====================  =====================  =====================
 
-The verify round trip must be 8 cycles or less at every bank. Its planned
-value is 5 cycles, and its value at each bank is to be measured in the
-testbench.
+The layers are the global route's guides of each bus's nets, followed from
+the bank's pins through the top's buffers (make bus-layers), on attempt
+3n's global route (commit 2125abe). The verify buses cross only the 4 um
+gap, on M4.
+
+==================  =========  ============================================================
+Bus                 Instance   Layers (share of the global route guide length)
+==================  =========  ============================================================
+Row bus             u_bank0    M1 3%, M2 19%, M3 26%, M4 20%, M5 19%, M6 9%, M7 3%
+Row bus             u_bank1    M1 1%, M2 33%, M3 7%, M4 24%, M5 7%, M6 26%, M7 1%
+Row bus             u_bank2    M1 5%, M2 28%, M3 23%, M4 30%, M5 6%, M6 8%
+Row bus             u_bank3    M1 1%, M2 50%, M3 9%, M4 24%, M5 4%, M6 11%
+Row ready           u_bank0    M1 2%, M2 39%, M3 57%, M4 1%
+Row ready           u_bank1    M1 1%, M2 48%, M3 8%, M4 22%, M5 21%
+Row ready           u_bank2    M2 3%, M3 39%, M4 53%, M5 5%
+Row ready           u_bank3    M1 1%, M2 68%, M3 13%, M4 16%, M5 1%
+Result bus          u_bank0    M1 1%, M2 50%, M3 14%, M4 26%, M5 5%, M6 4%
+Result bus          u_bank1    M1 1%, M2 39%, M3 8%, M4 39%, M5 7%, M6 6%
+Result bus          u_bank2    M1 1%, M2 46%, M3 14%, M4 29%, M5 5%, M6 6%
+Result bus          u_bank3    M2 25%, M3 9%, M4 40%, M5 9%, M6 15%
+Result ready        u_bank0    M1 4%, M2 6%, M3 7%, M5 4%, M6 58%, M7 21%
+Result ready        u_bank1    M1 6%, M2 57%, M3 36%
+Result ready        u_bank2    M1 4%, M2 9%, M3 6%, M4 28%, M5 23%, M6 29%
+Result ready        u_bank3    M1 4%, M2 32%, M3 36%, M4 24%, M5 4%
+Verify request      u_bank0    M4 100%
+Verify request      u_bank1    M4 100%
+Verify request      u_bank2    M4 100%
+Verify request      u_bank3    M4 100%
+Verify response     u_bank0    M4 100%
+Verify response     u_bank1    M4 100%
+Verify response     u_bank2    M4 100%
+Verify response     u_bank3    M2 2%, M3 20%, M4 78%
+Reset               u_bank0    M1 4%, M2 6%, M3 5%, M4 84%, M5 2%
+Reset               u_bank1    M1 2%, M2 45%, M3 8%, M4 5%, M5 2%, M6 39%
+Reset               u_bank2    M1 8%, M2 17%, M3 19%, M4 49%, M5 6%
+Reset               u_bank3    M1 1%, M2 55%, M3 8%, M4 34%, M5 2%
+Control (clear)     u_bank0    M1 1%, M2 43%, M3 28%, M4 14%, M5 2%, M6 11%
+Control (clear)     u_bank1    M1 1%, M2 43%, M3 28%, M4 14%, M5 2%, M6 11%
+Control (clear)     u_bank2    M1 1%, M2 43%, M3 28%, M4 14%, M5 2%, M6 11%
+Control (clear)     u_bank3    M1 1%, M2 43%, M3 28%, M4 14%, M5 2%, M6 11%
+Events and idle     u_bank0    M2 34%, M3 14%, M4 26%, M5 26%
+Events and idle     u_bank1    M1 1%, M2 48%, M3 11%, M4 30%, M5 10%
+Events and idle     u_bank2    M1 1%, M2 16%, M3 45%, M4 11%, M5 21%, M6 6%
+Events and idle     u_bank3    M1 1%, M2 61%, M3 22%, M4 12%, M5 3%
+==================  =========  ============================================================
+
+The verify round trip must be 8 cycles or less at every bank. It is 5
+cycles at each of u_bank0 to u_bank3, from a bank's request register to its
+result register (make round-trip, on the RTL of 638b733).
