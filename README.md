@@ -20,8 +20,9 @@ slew on 2 pins, and macros and LVS on a stale store abstract. Those misses
 were fixed at their causes (RTL 638b733, the clock tree script, the
 floorplan's view count), and the top was laid out again from synthesis as
 attempt 3n, which reached detailed routing with no global-route overflow
-(setup +16.2 ps, hold -10.2 ps at the fast corner at global route). It has
-not been through sign-off. The picture is attempt 3l's final layout.
+(setup +16.2 ps, hold -10.2 ps at the fast corner at global route) but did
+not route clean at the west edge's corners. It has not been through
+sign-off. The picture is attempt 3l's final layout.
 
 ## Targets and measured results
 
@@ -71,10 +72,14 @@ runs; the sustained figure and the verify round trip.
 Open, each with its figure in `signoff/pending` and its record in `runs/`:
 
 - The top level is not signed off. Attempt 3n (RTL 638b733, bank6 and
-  store10 views) was in detailed routing when this landed; its route, the
-  repair inside the routing session (drt_repair.tcl), sign-off, flat timing,
-  clock arrival across the levels, scan shift, IR sum and the hand-off views
-  on its final layout have not been run. runs/top_layout3.rst, section 12.
+  store10 views) did not route clean: its detailed route kept about 2,000
+  markers after iteration 7, at the west edge's corners among the s_axis
+  ports' input hold chains (2,606 buffers stacked beside the pins) and at
+  the east receive FIFOs. The next attempt takes that cause at the tree
+  stage (fewer, larger hold delay cells or chains spread toward the
+  registers, pins kept clear of the corners). Sign-off, flat timing, clock
+  arrival across the levels, scan shift, IR sum and the hand-off views have
+  not been run on a 3n layout. runs/top_layout3.rst, section 12.
 - The top's clock tree arrives at a mean of about 680 ps at the slow corner:
   the tree builder balances the free registers against the 80 clock gates'
   trees with delay buffers. A trunk on the upper layers was not tried.
