@@ -68,8 +68,10 @@ Every figure that rests on the SRAM macro comes from its typical view with a
 
 The hand-off has been built from the partitions' final layouts (runs bank6
 and store10) and the top's third layout as attempt 3l routed it, which is
-not the top's final layout. The views are to be built again from the top's
-final layout (run top3n).
+not the top's final layout. They are to be built again from the top's
+final layout, which does not yet exist: attempt 3n did not route clean
+(runs/top_layout3.rst, section 12). Every top figure below is of attempt
+3l's whole sign-off run (top3l).
 
 
 2. Outline and Pins
@@ -119,7 +121,7 @@ of the block, signal or power. The top's LEF view shows these bundles as free
 of obstruction, and the chip may route through them. make check-m7 counts
 the kept tracks and checks that no M7 shape of the block lies in them
 (build/checks/m7_reservation.log). Attempt 3l keeps 1,984 of 5,880 tracks
-(33.74%), and the final layout's count is a figure from run top3n. M8 and M9
+(33.74%); the final layout's count is not yet taken. M8 and M9
 carry power.
 
 
@@ -149,11 +151,11 @@ levels (build/checks/ir_sum.log).
 =================================  ==========================  =========
 Figure                             Value                       Run
 =================================  ==========================  =========
-Total power, workload              figure from run top3n       top3n
-Worst IR drop, top                 figure from run top3n       top3n
+Total power, workload              201.8 mW                    top3l
+Worst IR drop, top                 1.907%                      top3l
 Worst IR drop, fingerprint bank    0.504%                      bank6
 Worst IR drop, verify store        0.611%                      store10
-IR drop, top and partition added   figure from run top3n       top3n
+IR drop, top and partition added   2.410% / 2.518%             top3l
 =================================  ==========================  =========
 
 
@@ -174,8 +176,8 @@ the skew of the port registers of each clock is in its clocks check.
 ==========  ==================================  ==========================
 Clock       Latency from pin to registers       Skew
 ==========  ==================================  ==========================
-core_clk    figure from run top3n               figure from run top3n
-hclk        figure from run top3n               figure from run top3n
+core_clk    513.5 SS, 404.8 TT, 341.5 FF ps     103.2 ps at SS (top3l)
+hclk        74.7 SS, 54.9 TT, 43.4 FF ps        the clocks check (top3l)
 ==========  ==================================  ==========================
 
 The external delays of section 2.2 are taken from the clock's mean arrival at
@@ -208,8 +210,7 @@ Level              Chains  Scan flops           Longest chain (flops)  Run
 =================  ======  ===================  =====================  =========
 fingerprint_bank   10      6,670                667                    bank6
 verify_store       3       2,248                750                    store10
-distinct_filter    56      figure from run      figure from run        top3n
-                           top3n                top3n
+distinct_filter    56      40,876               990                    top3l
 =================  ======  ===================  =====================  =========
 
 
