@@ -126,7 +126,7 @@ the same as before. Runs bank4, bank5 and store6 ran from a second checkout of t
 project with its own build folder, on the bank3 and store5 layouts.
 
 2.7 Runs on the Layouts That the Top Uses
-----------------------------------------
+-----------------------------------------
 The partitions' GDS in the build folder had been written again after the
 sign-off runs that judged them (store5, bank5), so each level was checked
 against the committed flow and judged again. The store's stages all read their
