@@ -15,20 +15,20 @@ the flow's own report. None of these is a sign-off figure.
 
 The runs are listed below.
 
-==================  =============  =======  ==========  =============  =============  ==========
-Level               Stage          Cells    Util.       Setup WNS ps   Hold WNS ps    Overflow
-==================  =============  =======  ==========  =============  =============  ==========
-fingerprint_bank    place (d16)    26,654   53.6%       -56.3          not judged     none
-fingerprint_bank    place          24,280   53.5%       -17.4          not judged     none
-fingerprint_bank    global route   27,859   58.4%       +0.7           +7.5           0
-verify_store        place (old)    8,772    53.6%       -1.1           not judged     none
-verify_store        place          8,759    53.1%       0.0            not judged     none
-verify_store        global route   10,515   54.6%       -22.4          +10.4          0
-verify_store        detailed route 11,500   55.3%       +35.0          -20.5          0
-distinct_filter     place (stand)  42,070   78.4%       -1,076         +12.8          none
-distinct_filter     place          41,174   78.1%       -404.4         +0.9           none
-distinct_filter     clock tree     n/r      n/r         -282.9         +9.5           n/a
-==================  =============  =======  ==========  =============  =============  ==========
+==================  ==============  =======  ==========  =============  =============  ==========
+Level               Stage           Cells    Util.       Setup WNS ps   Hold WNS ps    Overflow
+==================  ==============  =======  ==========  =============  =============  ==========
+fingerprint_bank    place (d16)     26,654   53.6%       -56.3          not judged     none
+fingerprint_bank    place           24,280   53.5%       -17.4          not judged     none
+fingerprint_bank    global route    27,859   58.4%       +0.7           +7.5           0
+verify_store        place (old)     8,772    53.6%       -1.1           not judged     none
+verify_store        place           8,759    53.1%       0.0            not judged     none
+verify_store        global route    10,515   54.6%       -22.4          +10.4          0
+verify_store        detailed route  11,500   55.3%       +35.0          -20.5          0
+distinct_filter     place (stand)   42,070   78.4%       -1,076         +12.8          none
+distinct_filter     place           41,174   78.1%       -404.4         +0.9           none
+distinct_filter     clock tree      n/r      n/r         -282.9         +9.5           n/a
+==================  ==============  =======  ==========  =============  =============  ==========
 
 "d16" is the run at REPLAY_DEPTH 16 before the depth was set to 8. "old" is
 the store before its ports were registered and before it stood at the height

@@ -1,6 +1,6 @@
-===================================
+====================================
 Run Record: Top Level, Second Layout
-===================================
+====================================
 
 1. Findings From the First Layout
 =================================
