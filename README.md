@@ -36,8 +36,8 @@ build/signoff/LEVEL); the run records are in `runs/`, the table of runs in
 | Top level, whole sign-off run | SIGNOFF PASS | not run on attempt 3n; top3l: SIGNOFF FAIL, 25 checks pass (hold, clocks, levels, routing, DRC, IR) | top3l, ae238e2 |
 | fingerprint_bank, whole and release sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (--record) and 28 (--release); setup +0.3 ps, hold +6.1 ps, IR 0.504% | bank7, bank_release, 638b733 |
 | verify_store, whole and release sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (--record) and 28 (--release); setup +25.0 ps, hold +5.5 ps, IR 0.611% | store11, store_release, ff6bfb7 |
-| Top setup at the slow corner, 938 ps | >= 0 | attempt 3n: -6.9 ps after the tree (one counter carry), +16.2 ps at global route; top3l sign-off: -23.6 ps | 3n stage reports, 2125abe; top3l |
-| Top hold at the fast corner | >= 0 | attempt 3n: +14.9 ps after the tree, -10.2 ps at global route (repaired in the detailed routing session); top3l sign-off: met | 3n stage reports; top3l |
+| Top setup at the slow corner, 938 ps | >= 0 | attempt 3n: -6.9 ps after the tree (one counter carry), +16.2 ps at global route, -99.8 ps on its first detailed route (extracted, not clean); top3l sign-off: -23.6 ps | 3n stage reports and route log, 2125abe; top3l |
+| Top hold at the fast corner | >= 0 | attempt 3n: +14.9 ps after the tree, -10.2 ps at global route, -23.5 ps on its first detailed route; top3l sign-off: met | 3n stage reports and route log; top3l |
 | Top placed timing | WNS >= -47 ps (5%) | -6.9 ps after the tree (3n) | 3n, e80a6fb |
 | Global route overflow | 0 | 0 (3n, 15% of the tracks kept back; 112 at 25%) | 3n, 2125abe |
 | Slew | <= 0.32 ns | partitions met; top3l: 2 pins over at the slow corner (3n sizes long-wire repeaters on 0.29 fF/um) | bank7, store11, top3l |
@@ -72,10 +72,11 @@ runs; the sustained figure and the verify round trip.
 Open, each with its figure in `signoff/pending` and its record in `runs/`:
 
 - The top level is not signed off. Attempt 3n (RTL 638b733, bank6 and
-  store10 views) did not route clean: its detailed route kept about 2,000
-  markers after iteration 7, at the west edge's corners among the s_axis
+  store10 views) did not route clean: its detailed route kept 1,705
+  markers after iteration 9, at the west edge's corners among the s_axis
   ports' input hold chains (2,606 buffers stacked beside the pins) and at
-  the east receive FIFOs. The next attempt takes that cause at the tree
+  the east receive FIFOs, and its extraction read setup -99.8 ps on an
+  s_axis data path and hold -24.9 ps. The next attempt takes that cause at the tree
   stage (fewer, larger hold delay cells or chains spread toward the
   registers, pins kept clear of the corners). Sign-off, flat timing, clock
   arrival across the levels, scan shift, IR sum and the hand-off views have
