@@ -192,8 +192,8 @@ and needed no fix.
 
 After the verify request bus budget was split anew (the store 335 ps, the
 bank and the 4 um gap 603 ps; bus plan, section 4), the changed bus plan was
-reviewed against the requirements by a reviewer who had no part in the
-change and was given only those two documents. The review listed 14 findings
+reviewed against the requirements in a review separate from the change,
+which read only those two documents. The review listed 14 findings
 and 8 notes. Those that bear on the split, or that ask for a statement, are
 below with the change made or the run that covers the case. The findings
 that stand open are marked open.
