@@ -22,7 +22,12 @@ proc ports_matching {block pattern} {
 # ============================================================================
 # Column-reader input, west edge
 # ============================================================================
-set_io_pin_constraint -region left:* -pin_names [ports_matching $block {^s_axis_}]
+# The pins keep 20 um clear of each corner. Spread to the corners, their
+# input hold chains met the AHB block and the bank stack's feeds there:
+# attempt 3n's global route overflowed and its detailed route kept 1,705
+# markers in the two west corners.
+set s_axis_edge_end [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] - 20.0}]
+set_io_pin_constraint -region left:20.0-$s_axis_edge_end -pin_names [ports_matching $block {^s_axis_}]
 
 # ============================================================================
 # Distinct output and spill stream, east edge
