@@ -56,7 +56,7 @@ build/signoff/LEVEL); the run records are in `runs/`, the table of runs in
 | M7 kept for the ring bus | one third | 1,984 of 5,880 tracks (33.74%) | `make check-m7`, top3l |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% | `make check-floorplan` |
 | REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
-| Landing checks | pass | `.ci/run` passed from a clean clone of 2125abe (17 minutes, NUM_CORES=3, empty HOME); the clone of e80a6fb failed sdc (no port budget for hresetn), fixed in 2125abe | `.ci/run`, 2125abe |
+| Landing checks | pass | `.ci/run` passed from clean clones of 2125abe, 46aed8f and f7d6126 (about 17 minutes each, NUM_CORES=3, empty HOME); the clone of e80a6fb failed sdc (no port budget for hresetn), fixed in 2125abe | `.ci/run`, f7d6126 |
 
 ## What is closed and what is open
 
