@@ -95,6 +95,9 @@ Date        Level             Stage reached    WNS       TNS      Hold    Overfl
 2026-12-26  distinct_filter   global rt (3n)   +16.2     0        -10.2   0         n/a    9,913      top_layout3.rst 12 (15% kept)
 2026-12-26  distinct_filter   route (3n)       -99.8     n/r      -23.5   n/a       1,705  n/r        top_layout3.rst 12 (first route; stopped in the second)
 2026-12-26  distinct_filter   place (3o)       -85.1     -217.1   +10.5   0         n/a    n/r        top_layout3.rst 12 (s_axis pins off the corners)
+2026-12-26  distinct_filter   clock tree 3o    +32.0     0        +15.8   n/a       n/a    n/r        top_layout3.rst 13
+2026-12-26  distinct_filter   global rt (3o)   n/a       n/a      n/a     525       n/a    n/r        top_layout3.rst 13 (GRT-0116, 25% kept)
+2026-12-26  distinct_filter   global rt (3o)   n/a       n/a      n/a     17        n/a    n/r        top_layout3.rst 13 (GRT-0116, 15% kept)
 ==========  ================  ===============  ========  =======  ======  ========  =====  =========  ======================================================
 
 Area is standard-cell area plus macros inside the level (the top's own cells
