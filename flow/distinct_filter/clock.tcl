@@ -672,8 +672,25 @@ foreach corner {slow fast} {
 # Tried on attempt 3g's database before repair, eight passes took
 # u_input.in_user[76] from -145.6 to -37.2 ps with 2,957 buffers, its
 # setup slack staying at +272.1 ps.
+#
+# Attempt 3o (s_axis pins 20 um clear of the corners) built 2,921 of these
+# BUFx2, some ten cells a port with the repair's own, and global routing
+# overflowed in the gcells at x 5 to 10 um along the west edge's south end
+# (525 tracks at 25% kept back, 17 at 15%; the nets named there are the
+# s_axis ports and their input hold nets). The chains are therefore built
+# from the kit's hold buffer HB4xp67, about 28.5 ps at the fast corner and
+# 50 ps at the slow one against BUFx2's 11 and 19 ps (the first entry of
+# each Liberty table), in 1.4 times the area: some 2.6 times the delay of a
+# BUFx2 per cell, so about a third of the cells and pins stand beside the
+# pins. A BUFx2 takes the last step when less than input_hold_fine is
+# missing, so that the chain does not overshoot by a whole HB4xp67. The
+# platform keeps the HB cells out of synthesis and repair (DONT_USE_CELLS);
+# they are placed here by name only.
 set input_hold_target -10.0
-set input_hold_steps  12
+set input_hold_steps  8
+set input_hold_fine   25.0
+set input_hold_coarse HB4xp67_ASAP7_75t_L
+set input_hold_cell   BUFx2_ASAP7_75t_L
 set input_hold_ports [get_ports {s_axis_t* m_axis_tready spill_ready}]
 proc input_port_buffers {block ports} {
   set buffers {}
@@ -690,20 +707,28 @@ proc input_port_buffers {block ports} {
 }
 set input_buffers [input_port_buffers $block $input_hold_ports]
 set added 0
+set coarse 0
 for {set step 0} {$step < $input_hold_steps} {incr step} {
   set late {}
   foreach buffer $input_buffers {
     set pin [get_pins [$buffer getName]/Y]
-    if {[get_property $pin slack_min] < $input_hold_target} {
-      lappend late $buffer
+    set slack [get_property $pin slack_min]
+    if {$slack < $input_hold_target} {
+      lappend late [list $buffer $slack]
     }
   }
   if {[llength $late] == 0} {
     break
   }
-  foreach buffer $late {
+  foreach entry $late {
+    lassign $entry buffer slack
+    set cell $input_hold_cell
+    if {$slack < $input_hold_target - $input_hold_fine} {
+      set cell $input_hold_coarse
+      incr coarse
+    }
     lassign [$buffer getLocation] x y
-    insert_buffer -net [[[$buffer findITerm Y] getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
+    insert_buffer -net [[[$buffer findITerm Y] getNet] getName] -buffer_cell $cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name input_hold_${added} -net_name input_hold_net_${added}
     incr added
@@ -711,7 +736,7 @@ for {set step 0} {$step < $input_hold_steps} {incr step} {
   estimate_parasitics -placement
   puts "clock: input hold pass $step, [llength $late] input buffers short of hold"
 }
-puts "clock: $added input hold buffers"
+puts "clock: $added input hold buffers, $coarse of them $input_hold_coarse"
 detailed_placement
 estimate_parasitics -placement
 
