@@ -98,6 +98,9 @@ Date        Level             Stage reached    WNS       TNS      Hold    Overfl
 2026-12-26  distinct_filter   clock tree 3o    +32.0     0        +15.8   n/a       n/a    n/r        top_layout3.rst 13
 2026-12-26  distinct_filter   global rt (3o)   n/a       n/a      n/a     525       n/a    n/r        top_layout3.rst 13 (GRT-0116, 25% kept)
 2026-12-26  distinct_filter   global rt (3o)   n/a       n/a      n/a     17        n/a    n/r        top_layout3.rst 13 (GRT-0116, 15% kept)
+2026-12-26  distinct_filter   clock tree 3p    +32.0     0        +15.8   n/a       n/a    n/r        top_layout3.rst 13 (HB4xp67 input hold chains)
+2026-12-26  distinct_filter   global rt (3p)   n/a       n/a      -31.0   0         n/a    n/r        top_layout3.rst 13 (25% kept; stopped in its repair)
+2026-12-26  distinct_filter   global rt (3p)   -125.4    -189.5   +5.8    0         n/a    n/r        top_layout3.rst 13 (15% kept; report by hand at 15%)
 ==========  ================  ===============  ========  =======  ======  ========  =====  =========  ======================================================
 
 Area is standard-cell area plus macros inside the level (the top's own cells
