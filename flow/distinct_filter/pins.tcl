@@ -26,8 +26,46 @@ proc ports_matching {block pattern} {
 # input hold chains met the AHB block and the bank stack's feeds there:
 # attempt 3n's global route overflowed and its detailed route kept 1,705
 # markers in the two west corners.
+#
+# Within that range the pin placer follows the placed cells, and on attempt
+# 3p it put 208 of the 419 s_axis pins between y 20 and 40 um (10 a um),
+# 133 between 150 and 170 and none between 50 and 120. The port registers,
+# their input hold chains and the repair's hold buffers followed: the
+# square from (0, 10) to (20, 30) um held 2,554 cells at 77% (513 input
+# hold cells, 1,015 hold buffers), and 2,916 of the 2,928 markers after
+# the detailed route's iteration 5 lay in it. The pins are therefore held
+# to even bands: each lane's 104 pins (lane i of tdata, tkeep and tuser,
+# interface, section 2) take a quarter of the range, lane 0 to the south,
+# and within it each byte (its 8 tdata bits, its tkeep bit and 4 tuser
+# bits) an eighth, about 2.8 pins a um everywhere. tvalid, tlast and
+# tready stand at the middle of the range.
+set s_axis_edge_start 20.0
 set s_axis_edge_end [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] - 20.0}]
-set_io_pin_constraint -region left:20.0-$s_axis_edge_end -pin_names [ports_matching $block {^s_axis_}]
+set s_axis_band [expr {($s_axis_edge_end - $s_axis_edge_start) / 32.0}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  for {set byte 0} {$byte < 8} {incr byte} {
+    set names {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+      lappend names "s_axis_tdata\[[expr {64 * $lane + 8 * $byte + $bit}]\]"
+    }
+    lappend names "s_axis_tkeep\[[expr {8 * $lane + $byte}]\]"
+    for {set bit 0} {$bit < 4} {incr bit} {
+      lappend names "s_axis_tuser\[[expr {32 * $lane + 4 * $byte + $bit}]\]"
+    }
+    foreach name $names {
+      if {[$block findBTerm $name] eq "NULL"} {
+        error "pins: no port $name"
+      }
+    }
+    set band [expr {8 * $lane + $byte}]
+    set low  [expr {$s_axis_edge_start + $band * $s_axis_band}]
+    set high [expr {$low + $s_axis_band}]
+    set_io_pin_constraint -region [format "left:%.3f-%.3f" $low $high] -pin_names $names
+  }
+}
+set s_axis_middle [expr {($s_axis_edge_start + $s_axis_edge_end) / 2.0}]
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$s_axis_middle - 2.0}] [expr {$s_axis_middle + 2.0}]] \
+  -pin_names [ports_matching $block {^s_axis_t(valid|last|ready)$}]
 
 # ============================================================================
 # Distinct output and spill stream, east edge
