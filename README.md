@@ -18,11 +18,13 @@ PASS, their release runs included. The top level is not signed off: its
 last whole sign-off run (top3l, commit ae238e2) failed setup by 23.6 ps and
 slew on 2 pins, and macros and LVS on a stale store abstract. Those misses
 were fixed at their causes (RTL 638b733, the clock tree script, the
-floorplan's view count), and the top was laid out again from synthesis as
-attempt 3n, which reached detailed routing with no global-route overflow
-(setup +16.2 ps, hold -10.2 ps at the fast corner at global route) but did
-not route clean at the west edge's corners. It has not been through
-sign-off. The picture is attempt 3l's final layout.
+floorplan's view count), and the top has since been laid out again as
+attempts 3n to 3q, none yet routed clean: 3n and 3p kept thousands of
+detailed-route markers at the south end of the west edge, where the pin
+placer had bunched half of the s_axis pins and the tree stage built their
+input hold chains and hold buffers beside them (77% to 90% cell area).
+Attempt 3q holds those pins to even bands and builds the chains from the
+kit's hold buffer. The picture is attempt 3l's final layout.
 
 ## Targets and measured results
 
@@ -33,13 +35,13 @@ build/signoff/LEVEL); the run records are in `runs/`, the table of runs in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Top level, whole sign-off run | SIGNOFF PASS | not run on attempt 3n; top3l: SIGNOFF FAIL, 25 checks pass (hold, clocks, levels, routing, DRC, IR) | top3l, ae238e2 |
+| Top level, whole sign-off run | SIGNOFF PASS | not run on attempts 3n to 3q; top3l: SIGNOFF FAIL, 25 checks pass (hold, clocks, levels, routing, DRC, IR) | top3l, ae238e2 |
 | fingerprint_bank, whole and release sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (--record) and 28 (--release); setup +0.3 ps, hold +6.1 ps, IR 0.504% | bank7, bank_release, 638b733 |
 | verify_store, whole and release sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (--record) and 28 (--release); setup +25.0 ps, hold +5.5 ps, IR 0.611% | store11, store_release, ff6bfb7 |
-| Top setup at the slow corner, 938 ps | >= 0 | attempt 3n: -6.9 ps after the tree (one counter carry), +16.2 ps at global route, -99.8 ps on its first detailed route (extracted, not clean); top3l sign-off: -23.6 ps | 3n stage reports and route log, 2125abe; top3l |
-| Top hold at the fast corner | >= 0 | attempt 3n: +14.9 ps after the tree, -10.2 ps at global route, -23.5 ps on its first detailed route; top3l sign-off: met | 3n stage reports and route log; top3l |
-| Top placed timing | WNS >= -47 ps (5%) | -6.9 ps after the tree (3n) | 3n, e80a6fb |
-| Global route overflow | 0 | 0 (3n, 15% of the tracks kept back; 112 at 25%) | 3n, 2125abe |
+| Top setup at the slow corner, 938 ps | >= 0 | attempt 3q: +3.5 ps after the tree, +3.8 ps at global route (its repair's own reading); 3n: -99.8 ps on its first detailed route (extracted, not clean); top3l sign-off: -23.6 ps | 3q stage report and global route log, de3fd1e; 3n; top3l |
+| Top hold at the fast corner | >= 0 | attempt 3q: +16.9 ps after the tree, +18.2 ps at global route (its repair's reading; -22.1 ps in the stage report, which routes again at 25%); top3l sign-off: met | 3q, de3fd1e; top3l |
+| Top placed timing | WNS >= -47 ps (5%) | +3.5 ps after the tree (3q) | 3q, de3fd1e |
+| Global route overflow | 0 | 0 (3q, 15% of the tracks kept back, 30.83% used); 3o: 525 at 25%, 17 at 15% | 3q, de3fd1e; 3o |
 | Slew | <= 0.32 ns | partitions met; top3l: 2 pins over at the slow corner (3n sizes long-wire repeaters on 0.29 fF/um) | bank7, store11, top3l |
 | Outline | <= 70,808.4 um2 | 376.32 x 188.16 um = 70,808.4 um2 | floorplan, 3n |
 | Cells (synthesized) | top 41,000 planned; bank 20,000; store 18,000 | top 40,989, bank 25,618, store 6,891 (specification, section 1) | 638b733, bank6, store10 |
@@ -56,7 +58,7 @@ build/signoff/LEVEL); the run records are in `runs/`, the table of runs in
 | M7 kept for the ring bus | one third | 1,984 of 5,880 tracks (33.74%) | `make check-m7`, top3l |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% | `make check-floorplan` |
 | REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
-| Landing checks | pass | `.ci/run` passed from clean clones of 2125abe, 46aed8f and f7d6126 (about 17 minutes each, NUM_CORES=3, empty HOME); the clone of e80a6fb failed sdc (no port budget for hresetn), fixed in 2125abe | `.ci/run`, f7d6126 |
+| Landing checks | pass | `.ci/run` passed from clean clones of dee2dcd and de3fd1e (17 to 18 minutes each, NUM_CORES=3, empty HOME, beside a layout run), and before them of 2125abe, 46aed8f and f7d6126 | `.ci/run`, de3fd1e |
 
 ## What is closed and what is open
 
@@ -71,16 +73,17 @@ runs; the sustained figure and the verify round trip.
 
 Open, each with its figure in `signoff/pending` and its record in `runs/`:
 
-- The top level is not signed off. Attempt 3n (RTL 638b733, bank6 and
-  store10 views) did not route clean: its detailed route kept 1,705
-  markers after iteration 9, at the west edge's corners among the s_axis
-  ports' input hold chains (2,606 buffers stacked beside the pins) and at
-  the east receive FIFOs, and its extraction read setup -99.8 ps on an
-  s_axis data path and hold -24.9 ps. The next attempt takes that cause at the tree
-  stage (fewer, larger hold delay cells or chains spread toward the
-  registers, pins kept clear of the corners). Sign-off, flat timing, clock
-  arrival across the levels, scan shift, IR sum and the hand-off views have
-  not been run on a 3n layout. runs/top_layout3.rst, section 12.
+- The top level is not signed off. Attempts 3n and 3p did not route clean:
+  their detailed routes kept 1,705 and 2,928 markers, almost all at the
+  south end of the west edge, where the pin placer had put half of the
+  s_axis pins in 20 um and the tree stage built the input hold chains and
+  hold buffers beside them. Attempt 3q (commit de3fd1e: pins in even bands,
+  hold chains of HB4xp67) reached global routing with no overflow, setup
+  +3.8 ps and hold +18.2 ps, and 10,969 hold buffers against 3p's 19,980;
+  its detailed route was started in this session and had not ended when it
+  landed. Sign-off, flat timing, clock arrival across the levels, scan
+  shift, IR sum and the hand-off views have not been run on a layout after
+  3l. runs/top_layout3.rst, sections 12 and 13.
 - The top's clock tree arrives at a mean of about 680 ps at the slow corner:
   the tree builder balances the free registers against the 80 clock gates'
   trees with delay buffers. A trunk on the upper layers was not tried.
@@ -91,7 +94,8 @@ Open, each with its figure in `signoff/pending` and its record in `runs/`:
   before the parasitics; changing them would rebuild the signed-off
   partitions. The top's stage report re-routes at the platform's 25%
   adjustment, unlike the stage (15%), and read -578.2 ps on 3n's global
-  route where the stage's own setting read +16.2 ps.
+  route where the stage's own setting read +16.2 ps (3q: +18.6 / -22.1 ps
+  against the repair's +3.8 / +18.2 ps).
 - verify_store mutants 1 and 15 (a register file's write clock inverted)
   survive: no legal stimulus reaches them (runs/partition_signoff.rst 2.10).
 - `make signoff` has not been run end to end from a clean checkout with an
