@@ -105,6 +105,7 @@ Date        Level             Stage reached    WNS       TNS      Hold    Overfl
 2026-12-27  distinct_filter   place (3q)       -286.2    -20741   +10.5   0         n/a    n/r        top_layout3.rst 13 (s_axis pins in even bands)
 2026-12-27  distinct_filter   clock tree 3q    +3.5      0        +16.9   n/a       n/a    n/r        top_layout3.rst 13 (10,969 hold buffers)
 2026-12-27  distinct_filter   global rt (3q)   +3.8      0        +18.2   0         n/a    n/r        top_layout3.rst 13 (15% kept; repair's own reading)
+2026-12-27  distinct_filter   route (3q)       n/r       n/r      n/r     n/a       3,807  n/r        top_layout3.rst 13 (after iteration 5; stopped)
 ==========  ================  ===============  ========  =======  ======  ========  =====  =========  ======================================================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

@@ -80,8 +80,11 @@ Open, each with its figure in `signoff/pending` and its record in `runs/`:
   hold buffers beside them. Attempt 3q (commit de3fd1e: pins in even bands,
   hold chains of HB4xp67) reached global routing with no overflow, setup
   +3.8 ps and hold +18.2 ps, and 10,969 hold buffers against 3p's 19,980;
-  its detailed route was started in this session and had not ended when it
-  landed. Sign-off, flat timing, clock arrival across the levels, scan
+  its detailed route cleared the west edge but kept 3,807 markers after
+  iteration 5 at the east block's north end, beside the receive FIFOs
+  g_receive[0] and [1] and some 2,000 hold buffers in a 20 by 48 um strip
+  (60% to 82% cell area), and was stopped; which clock arrivals ask for
+  those hold buffers has not yet been read. Sign-off, flat timing, clock arrival across the levels, scan
   shift, IR sum and the hand-off views have not been run on a layout after
   3l. runs/top_layout3.rst, sections 12 and 13.
 - The top's clock tree arrives at a mean of about 680 ps at the slow corner:
