@@ -771,6 +771,21 @@ estimate_parasitics -placement
 # branches and the far blocks latest, and hold repair needs close to 10,000
 # buffers: one run stopped at the stock cap of 20% of the instances
 # (RSZ-0060), so the cap is raised.
+#
+# Attempt 3q's repair built its hold delays from BUFx2 (about 11 ps each at
+# the fast corner): 10,969 hold buffers, some 2,000 of them in a 20 x 48 um
+# strip beside the receive FIFOs at the east block's north end (60% to 82%
+# cell area), where detailed routing kept 3,575 of its 3,807 markers after
+# iteration 5. The FIFO entries there, on gated branches, capture the free
+# arrival registers 30 to 40 ps short of hold at the fast corner, some five
+# BUFx2 a bit. This repair may use the kit's hold buffer HB4xp67 (about
+# 28.5 ps at the fast corner in 1.4 times BUFx2's area, the cell that the
+# input hold chains above use), which the repair's delay-per-area choice
+# then takes, so that a hold delay needs some 40% of the cells and pins.
+# The platform's DONT_USE_CELLS keeps it out of synthesis and of every
+# other repair, and it is kept out again after this one.
+set hold_repair_cells [get_lib_cells */HB4xp67_ASAP7_75t_L]
+unset_dont_use $hold_repair_cells
 repair_timing_helper -max_buffer_percent 40
 
 # One repair call stops its hold passes early: on attempt 3h it left 2,077
@@ -795,5 +810,14 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
     break
   }
 }
+set_dont_use $hold_repair_cells
+set hold_cell_count [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match HB* $master] || [string match hold* [$inst getName]]} {
+    dict incr hold_cell_count $master
+  }
+}
+puts "clock: hold and input hold cells by master: $hold_cell_count"
 detailed_placement
 global_connect

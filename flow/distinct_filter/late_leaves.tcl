@@ -16,6 +16,14 @@
 
 set late_limit 40.0
 
+# Early leaves are delayed beyond early_limit. On attempt 3q's tree the
+# free leaves of the receive FIFOs' arrival registers stood 33 to 43 ps
+# before the register mean at the slow corner (clkbuf_leaf_50 at 584.7 ps),
+# inside the 40 ps that was the limit both ways, while the FIFO entries that
+# they feed, on gated branches, came some 5 ps after it: about 50 ps of
+# skew that the hold repair paid for with delay cells on every bit.
+set early_limit 20.0
+
 # Registers on the core_clk port paths are held to 5% of the period from
 # the register mean at every corner (46.9 ps). In the second layout the
 # spill output registers came 57.8 ps after it, on leaves that this script
@@ -155,10 +163,11 @@ foreach leaf $leaves {
   set load_pin [$inst getName]/A
 
   set limit [leaf_limit $pins $port_flops $port_limit $late_limit]
+  set early_leaf_limit [leaf_limit $pins $port_flops $port_limit $early_limit]
   set leaf_target $target
 
   # early leaves take delay buffers alone
-  if {$leaf_target - $sinks > $limit} {
+  if {$leaf_target - $sinks > $early_leaf_limit} {
     set delays 0
     set early [expr {$leaf_target - $sinks}]
     while {$early > $tolerance && $delays < 10} {
