@@ -19,12 +19,12 @@ last whole sign-off run (top3l, commit ae238e2) failed setup by 23.6 ps and
 slew on 2 pins, and macros and LVS on a stale store abstract. Those misses
 were fixed at their causes (RTL 638b733, the clock tree script, the
 floorplan's view count), and the top has since been laid out again as
-attempts 3n to 3q, none yet routed clean: 3n and 3p kept thousands of
-detailed-route markers at the south end of the west edge, where the pin
-placer had bunched half of the s_axis pins and the tree stage built their
-input hold chains and hold buffers beside them (77% to 90% cell area).
-Attempt 3q holds those pins to even bands and builds the chains from the
-kit's hold buffer. The picture is attempt 3l's final layout.
+attempts 3n to 3r, none yet routed clean. The last, 3r (commit 611365f:
+the tree stage's hold repair builds its delays from the kit's hold buffer
+HB4xp67, 12,763 cells against 3q's 20,799 BUFx2), kept 657 detailed-route
+markers after its first route, 883 of the 907 after iteration 5 in one
+12 x 14 um spot of the east block among the receive FIFO entries of
+g_receive[0], which stood at 93.6% cell area with their hold cells. The picture is attempt 3l's final layout.
 
 ## Targets and measured results
 
@@ -38,10 +38,10 @@ build/signoff/LEVEL); the run records are in `runs/`, the table of runs in
 | Top level, whole sign-off run | SIGNOFF PASS | not run on attempts 3n to 3q; top3l: SIGNOFF FAIL, 25 checks pass (hold, clocks, levels, routing, DRC, IR) | top3l, ae238e2 |
 | fingerprint_bank, whole and release sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (--record) and 28 (--release); setup +0.3 ps, hold +6.1 ps, IR 0.504% | bank7, bank_release, 638b733 |
 | verify_store, whole and release sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (--record) and 28 (--release); setup +25.0 ps, hold +5.5 ps, IR 0.611% | store11, store_release, ff6bfb7 |
-| Top setup at the slow corner, 938 ps | >= 0 | attempt 3q: +3.5 ps after the tree, +3.8 ps at global route (its repair's own reading); 3n: -99.8 ps on its first detailed route (extracted, not clean); top3l sign-off: -23.6 ps | 3q stage report and global route log, de3fd1e; 3n; top3l |
-| Top hold at the fast corner | >= 0 | attempt 3q: +16.9 ps after the tree, +18.2 ps at global route (its repair's reading; -22.1 ps in the stage report, which routes again at 25%); top3l sign-off: met | 3q, de3fd1e; top3l |
-| Top placed timing | WNS >= -47 ps (5%) | +3.5 ps after the tree (3q) | 3q, de3fd1e |
-| Global route overflow | 0 | 0 (3q, 15% of the tracks kept back, 30.83% used); 3o: 525 at 25%, 17 at 15% | 3q, de3fd1e; 3o |
+| Top setup at the slow corner, 938 ps | >= 0 | attempt 3r: +0.9 ps after the tree, -10.2 ps at global route (its repair's own reading), -29.1 ps on its first detailed route (the in-session repair's extraction, before its repair); 3q: +3.8 ps at global route; top3l sign-off: -23.6 ps | 3r stage report and route log, 611365f; 3q, de3fd1e; top3l |
+| Top hold at the fast corner | >= 0 | attempt 3r: +16.0 ps after the tree, +17.1 ps at global route (its repair's reading; -15.8 ps in the stage report, which routes again at 25%), -28.7 ps on its first detailed route before the in-session repair; top3l sign-off: met | 3r, 611365f; top3l |
+| Top placed timing | WNS >= -47 ps (5%) | +0.9 ps after the tree (3r) | 3r, 611365f |
+| Global route overflow | 0 | 0 (3r, 15% of the tracks kept back, 29.43% used); 3o: 525 at 25%, 17 at 15% | 3r, 611365f; 3o |
 | Slew | <= 0.32 ns | partitions met; top3l: 2 pins over at the slow corner (3n sizes long-wire repeaters on 0.29 fF/um) | bank7, store11, top3l |
 | Outline | <= 70,808.4 um2 | 376.32 x 188.16 um = 70,808.4 um2 | floorplan, 3n |
 | Cells (synthesized) | top 41,000 planned; bank 20,000; store 18,000 | top 40,989, bank 25,618, store 6,891 (specification, section 1) | 638b733, bank6, store10 |
@@ -73,21 +73,30 @@ runs; the sustained figure and the verify round trip.
 
 Open, each with its figure in `signoff/pending` and its record in `runs/`:
 
-- The top level is not signed off. Attempts 3n and 3p did not route clean:
-  their detailed routes kept 1,705 and 2,928 markers, almost all at the
-  south end of the west edge, where the pin placer had put half of the
-  s_axis pins in 20 um and the tree stage built the input hold chains and
-  hold buffers beside them. Attempt 3q (commit de3fd1e: pins in even bands,
-  hold chains of HB4xp67) reached global routing with no overflow, setup
-  +3.8 ps and hold +18.2 ps, and 10,969 hold buffers against 3p's 19,980;
-  its detailed route cleared the west edge but kept 3,807 markers after
-  iteration 5 at the east block's north end, beside the receive FIFOs
-  g_receive[0] and [1] and some 2,000 hold buffers in a 20 by 48 um strip
-  (60% to 82% cell area), and was stopped; which clock arrivals ask for
-  those hold buffers has not yet been read. Sign-off, flat timing, clock arrival across the levels, scan
-  shift, IR sum and the hand-off views have not been run on a layout after
-  3l. runs/top_layout3.rst, sections 12 and 13.
-- The top's clock tree arrives at a mean of about 680 ps at the slow corner:
+- The top level is not signed off. Attempts 3n and 3p kept 1,705 and 2,928
+  detailed-route markers at the south end of the west edge, where the pin
+  placer had bunched the s_axis pins; 3q (pins in even bands) kept 3,807
+  after iteration 5 at the east block's north end, beside the receive
+  FIFOs and some 2,000 hold buffers. The hold paths there were read (3q):
+  the tree builder hangs the 80 clock gates on a tree of their own, which
+  shares only the port buffer with the free registers, so a free-to-gated
+  path carries the on-chip variation of the whole insertion (3.2 ps of
+  common path credited; 14,445 endpoints under the hold margin before
+  repair). Attempt 3r builds the hold delays from HB4xp67 (12,763 cells,
+  8,000 fewer top cells than 3q) and kept 657 markers after its first
+  detailed route, 883 of 907 after iteration 5 in one spot of g_receive[0]
+  at 93.6% cell area; the east block, sized for its synthesized cells at
+  45%, is 52% to 84% full by 20 um band. Three trees that feed the gates
+  from the free tree or build one tree for both were tried and stopped
+  (3s to 3u); they did not serve. Sign-off, flat timing, clock arrival
+  across the levels, scan shift, IR sum and the hand-off views have not
+  been run on a layout after 3l. runs/top_layout3.rst, sections 12 to 14.
+- The tree stage's late_leaves.tcl judges every free leaf on its arrival
+  from before any leaf was delayed: on 3q and 3r nine leaves of the
+  register block below the delayed buffer wire2456 came out 78 to 100 ps
+  after the register mean. A fix (read each leaf's arrival when its turn
+  comes) was tried in trial 3u and is not committed.
+- The top's clock tree arrives at a mean of about 636 ps at the slow corner (3r):
   the tree builder balances the free registers against the 80 clock gates'
   trees with delay buffers. A trunk on the upper layers was not tried.
 - The queue overflow assertions are bound from the bench and armed in
