@@ -58,7 +58,7 @@ build/signoff/LEVEL); the run records are in `runs/`, the table of runs in
 | M7 kept for the ring bus | one third | 1,984 of 5,880 tracks (33.74%) | `make check-m7`, top3l |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% | `make check-floorplan` |
 | REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
-| Landing checks | pass | `.ci/run` passed from clean clones of ce1f751 (1,066 s, NUM_CORES=6), dee2dcd and de3fd1e (17 to 18 minutes each, NUM_CORES=3, beside a layout run), each with an empty HOME | `.ci/run`, ce1f751 |
+| Landing checks | pass | `.ci/run` passed from a clean clone of 611365f (1,340 s, NUM_CORES=3, beside a detailed route) and of ce1f751 (1,066 s, NUM_CORES=6), each with an empty HOME | `.ci/run`, 611365f |
 
 ## What is closed and what is open
 
