@@ -109,6 +109,7 @@ Date        Level             Stage reached    WNS       TNS      Hold    Overfl
 2026-12-27  distinct_filter   clock tree 3r    +0.9      0        +16.0   n/a       n/a    9,725      top_layout3.rst 14 (12,763 HB4xp67 hold cells)
 2026-12-27  distinct_filter   global rt (3r)   -10.2     n/r      +17.1   0         n/a    9,780      top_layout3.rst 14 (15% kept; repair's own reading)
 2026-12-27  distinct_filter   route (3r)       -29.1     n/r      -28.7   n/a       657    n/r        top_layout3.rst 14 (first route, iteration 9; before the in-session repair)
+2026-12-27  distinct_filter   route (3r)       n/r       n/r      n/r     n/a       1,448  n/r        top_layout3.rst 14 (second route, iteration 5; stopped)
 ==========  ================  ===============  ========  =======  ======  ========  =====  =========  ======================================================
 
 Area is standard-cell area plus macros inside the level (the top's own cells

@@ -22,7 +22,8 @@ floorplan's view count), and the top has since been laid out again as
 attempts 3n to 3r, none yet routed clean. The last, 3r (commit 611365f:
 the tree stage's hold repair builds its delays from the kit's hold buffer
 HB4xp67, 12,763 cells against 3q's 20,799 BUFx2), kept 657 detailed-route
-markers after its first route, 883 of the 907 after iteration 5 in one
+markers after its first route (1,448 after iteration 5 of the in-session
+repair's second route, stopped), 883 of the 907 after iteration 5 in one
 12 x 14 um spot of the east block among the receive FIFO entries of
 g_receive[0], which stood at 93.6% cell area with their hold cells. The picture is attempt 3l's final layout.
 
