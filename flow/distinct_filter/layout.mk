@@ -8,8 +8,12 @@
 # The second layout lost setup and hold from global to detailed routing:
 # the worst setup slack stayed near -63 ps but its total went from -141 to
 # -11,849 ps, and fast-corner hold went from -4.2 to -7.1 ps. Repair keeps
-# 30 ps of setup and 20 ps of hold in hand for that.
-export HOLD_SLACK_MARGIN      = 20
+# 30 ps of setup in hand for that, and 10 ps of hold, since the detailed
+# routing session repairs hold again. With 20 ps the hold cells filled the
+# receive FIFOs' squares: on attempt 3w's tree before repair (fast corner)
+# 22,732 endpoints were short of 20 ps by 207.6 ns in all, and 6,152 short
+# of 10 ps by 87.9 ns.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 30
 export TNS_END_PERCENT        = 100
 

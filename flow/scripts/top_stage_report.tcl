@@ -39,9 +39,12 @@ switch $parasitics {
   global_route {
     # The stage's guides read back give the clock nets no wires (the tree
     # read 250 ps early), so the report routes again: about two minutes
-    # once the feeds into the partitions lost their spacing rule.
+    # once the feeds into the partitions lost their spacing rule. It keeps
+    # back the share of tracks that the stage's route kept (fastroute.tcl):
+    # at the platform's 25% the report's own route ran congested for an hour
+    # on attempt 3w and read -2,700 ps on its own detours.
     set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M2-M7 0.15
     global_route -allow_congestion
     estimate_parasitics -global_routing
   }
