@@ -405,6 +405,12 @@ its analysis finishes, which it did not do on this design. With the new runs
 the twelve runs take 3.1 s of simulation together (tb_survivors), and line
 and branch coverage are both 100%.
 
+On the RTL of commit f07e59d the mutants check (run top3x_function) draws
+the same two changes as mutants 27 (the result-queue entry gate of u_bank3)
+and 29 (the verify macro's read enable), and they are its only survivors:
+28 of 30 caught (93.3%) and 20 of 20 in control logic. The bench passed its
+16 runs and line and branch coverage stayed at 100% in that run.
+
 4.4 Verify Store Survivors
 --------------------------
 
