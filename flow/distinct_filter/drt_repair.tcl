@@ -66,8 +66,11 @@ puts "drt repair: before, [drt_summary]"
 set setup_short [expr {[sta::worst_slack -max] < $drt_setup_target}]
 set hold_short  [expr {[sta::worst_slack -min] < $drt_hold_target}]
 set slew_over   [expr {[sta::max_slew_violation_count] > 0}]
+# The extraction above has dropped the router's patches, so detailed
+# routing runs again below even when nothing is repaired.
 if {!$setup_short && !$hold_short && !$slew_over} {
   puts "drt repair: setup, hold and slew met, routing kept as it is"
+  detailed_route {*}$::all_args
   return
 }
 
@@ -115,6 +118,10 @@ global_route -end_incremental -allow_congestion
 # ============================================================================
 # Detailed routing of the changed nets
 # ============================================================================
+# The session ends here, without another extraction: extract_parasitics
+# drops the router's patches from the wires, and the flow writes the
+# database after this script. On attempt 3x an extraction here left
+# sign-off's routing check 24,178 minimum-area and 8,652 corner-spacing
+# violations where the router had counted none. The route stage's report
+# reads the routed database on an extraction of its own.
 detailed_route {*}$::all_args
-drt_parasitics 5_2_route_after_repair
-puts "drt repair: after, [drt_summary]"

@@ -123,32 +123,13 @@ puts "eco: [llength $marker_nets] nets carry routing markers, in [dict size $mar
 
 set timing_met [expr {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0 && \
   [sta::max_slew_violation_count] == 0}]
-proc eco_route_args {} {
-  set route_args {}
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  return $route_args
-}
-
-# Patches restored
-#
-# The route stage's repair extracts the layout after its last detailed
-# route (drt_repair.tcl), and the extraction drops the router's patches
-# from the wires: on attempt 3x sign-off's routing check then found 24,178
-# minimum-area and 8,652 corner-spacing violations where the router had
-# counted none. The router here starts from the routed wires and their
-# guides in the database and puts the patches back; the database is
-# written before any further extraction.
+# The router does not take up the wires of a database that it did not
+# route in its own session: on attempt 3x a detailed_route here, on the
+# routed database and its guides, counted 1,532,405 markers half way
+# through its first pass. The routed database is therefore passed on.
 if {!$eco_repair} {
-  remove_fillers
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}[eco_route_args] -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  puts "eco: repair off, routed again from the routed wires"
+  puts "eco: repair off, database copied unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 if {$timing_met && [llength $marker_nets] == 0} {
@@ -272,7 +253,12 @@ foreach net [$block getNets] {
 }
 puts "eco: every signal net loses its wires, [llength $spread] cells spread"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}[eco_route_args] -verbose 1
+set route_args {}
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1
 
 # ============================================================================
 # Fill and result
