@@ -120,6 +120,8 @@ Date        Level             Stage reached    WNS       TNS      Hold    Overfl
 2026-12-28  distinct_filter   clock tree 3x    +26.8     0        -18.4   n/a       n/a    8,795      top_layout3.rst 16 (hold margin 10 ps; 3,709 hold cells)
 2026-12-28  distinct_filter   global rt (3x)   +7.6      n/r      +8.4    0         n/a    8,848      top_layout3.rst 16 (15% kept; repair's own reading)
 2026-12-28  distinct_filter   route (3x)       +14.3     0        +2.1    n/a       0      8,865      top_layout3.rst 16 (0 markers in both routes; stage report on the extraction)
+2026-12-28  distinct_filter   signoff (3x)     +14.3     0        +2.1    n/a       32.9k  8,865      top_layout3.rst 16 (stopped in DRC; routing check: patches dropped, LVS 13 wires)
+2026-12-28  distinct_filter   flat (3x)        +6.2      0        -0.7    n/a       n/a    n/a        top_layout3.rst 16 (make check-flat-timing; 13 clock offsets over 30 ps)
 ==========  ================  ===============  ========  =======  ======  ========  =====  =========  ======================================================
 
 Area is standard-cell area plus macros inside the level (the top's own cells
