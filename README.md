@@ -61,7 +61,7 @@ build/signoff/LEVEL); the run records are in `runs/`, the table of runs in
 | M7 kept for the ring bus | one third | 1,984 of 5,880 tracks (33.74%) | `make check-m7`, 3x |
 | Partition start utilization | 54% / 52% | 53.1% / 53.1% | `make check-floorplan` |
 | REPLAY_DEPTH | 8 to 24, nearest 20,000 cells a bank | 8 | runs/first_synthesis.rst |
-| Landing checks | pass | `.ci/run` passed from clean clones of c0478a0 (about 20 minutes) and of 00742d7 (about 30 minutes, beside a detailed route), NUM_CORES=3, each with an empty HOME | `.ci/run`, 00742d7 |
+| Landing checks | pass | `.ci/run` passed from clean clones of c0478a0 (about 20 minutes) and of 00742d7 (about 26 minutes, beside a detailed route), NUM_CORES=3, each with an empty HOME | `.ci/run`, 00742d7 |
 
 ## What is closed and what is open
 
